@@ -336,7 +336,9 @@ module tw_sequencer #(
       cmd_fetch <= 1'b0;
       cmd_read <= 1'b0;
     end else begin
-      bank_select <= {7'd0, pipe_valid} << pipe_bank;
+      // decoded only when valid: pipe_bank has no reset, and a shift by an unknown amount
+      // would leave the select unknown in simulation until the first operation
+      bank_select <= pipe_valid ? 8'd1 << pipe_bank : 8'd0;
       cmd_load <= pipe_valid & pipe_load;
       cmd_mma <= pipe_valid & ~pipe_load;
       cmd_fetch <= step_go & block_start;
