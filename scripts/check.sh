@@ -4,29 +4,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
 log_dir=build/ci
-passed=0
-failed=0
-failures=()
+mkdir -p "$log_dir"
+source scripts/steps.sh
 
-step() {
-  local name=$1
-  shift
-  echo "== $name"
-  if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "   pass ($log_dir/$name.log)"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "   FAIL ($log_dir/$name.log)"
-    tail -n 25 "$log_dir/$name.log" | sed 's/^/   | /'
-  fi
-}
-
+# exit 0 for PASS, OPEN and PARTIAL; the last line is printed either way
 signoff_step() {
-  # exit 0 for PASS, OPEN and PARTIAL; the last line is printed either way
   signoff run "$@"
 }
 
@@ -37,35 +20,21 @@ step cases_up_to_date bash -c 'python3 model/make_cases.py && git diff --exit-co
 
 # function of both levels; the mutants of the top take the longest, so they run beside the flow
 step partition_function signoff_step signoff/mma_partition.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.partition_function
-signoff_step signoff/tubeworm_mma.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.top_function \
-  >"$log_dir/top_function.log" 2>&1 &
-top_function_pid=$!
+background_step top_function signoff_step signoff/tubeworm_mma.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.top_function
 
-# partition through global placement, with its floorplan and constraint checks
+# partition through global placement, with its floorplan, scan and constraint checks
 step partition_place make partition-place
+background_step partition_scan_shift make check-scan-shift
 step partition_early signoff_step signoff/mma_partition.toml --early build/partition/results/asap7/mma_partition/base/3_place.odb -j 4 --out build/signoff/ci.partition_early
 step partition_floorplan make check-floorplan
 
 # top constraints on its synthesized netlist, with views of the placed partition
+top_early=(TOP_WORK=build/top_early TOP_VIEW_DIR=build/partition/views/3_place)
 step partition_views make partition-place-views
-step top_synth make top-synth
+step top_synth make top-synth "${top_early[@]}"
 step broadcast_latency make check-latency
+step reset_four_state make check-reset
 step withdrawn_macro make check-withdrawn
-step top_early signoff_step signoff/tubeworm_mma.toml --early build/top/results/asap7/tubeworm_mma/base/1_2_yosys.v -j 4 --out build/signoff/ci.top_early
+step top_early signoff_step signoff/tubeworm_mma.toml --early build/top_early/results/asap7/tubeworm_mma/base/1_2_yosys.v -j 4 --out build/signoff/ci.top_early
 
-echo "== top_function"
-if wait "$top_function_pid"; then
-  passed=$((passed + 1))
-  echo "   pass ($log_dir/top_function.log)"
-else
-  failed=$((failed + 1))
-  failures+=("top_function")
-  echo "   FAIL ($log_dir/top_function.log)"
-  tail -n 25 "$log_dir/top_function.log" | sed 's/^/   | /'
-fi
-
-if [ "$failed" -ne 0 ]; then
-  echo "failed: ${failures[*]}"
-fi
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+finish_steps
