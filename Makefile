@@ -5,15 +5,18 @@ TOP := tubeworm_mma
 PLATFORM_DIR := build/platform/asap7
 NUM_CORES ?= 4
 PARTITION_WORK := build/partition
-TOP_WORK := build/top
+TOP_WORK ?= build/top
 PARTITION_RESULTS := $(PARTITION_WORK)/results/asap7/$(PARTITION)/base
-TOP_RESULTS := $(TOP_WORK)/results/asap7/$(TOP)/base
-PARTITION_VIEWS := $(PARTITION_RESULTS)/$(PARTITION).lef $(PARTITION_RESULTS)/$(PARTITION)_slow.lib $(PARTITION_RESULTS)/$(PARTITION)_fast.lib
+TOP_RESULTS = $(TOP_WORK)/results/asap7/$(TOP)/base
+PARTITION_PLACE_VIEWS := $(PARTITION_WORK)/views/3_place
+TOP_VIEW_DIR ?= $(PARTITION_RESULTS)
+TOP_VIEWS = $(foreach view,.lef _slow.lib _fast.lib,$(TOP_VIEW_DIR)/$(PARTITION)$(view))
 ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all platform cases bench check clean \
-	partition-synth partition-place partition-place-views partition-cts \
-	top-synth top-place check-floorplan early check-latency check-withdrawn
+	partition-synth partition-place partition-cts partition-route partition-final \
+	partition-place-views partition-views top-synth top-place top-cts top-route top-final \
+	check-floorplan early check-latency check-scan-shift check-reset check-withdrawn signoff
 
 all: bench
 
@@ -36,29 +39,58 @@ partition-synth: platform
 partition-place: platform
 	python3 scripts/stage.py $(PARTITION) place --work $(PARTITION_WORK) --cores $(NUM_CORES)
 
-# views of the globally placed partition, one corner per session, so that the top can start
-partition-place-views: partition-place
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_WORK) \
-	  ABSTRACT_SOURCE=3_place CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl run
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_WORK) \
-	  ABSTRACT_SOURCE=3_place CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl run
-	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_WORK) \
-	  ABSTRACT_SOURCE=3_place CORNERS=typ RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl run
-
 partition-cts: platform
 	python3 scripts/stage.py $(PARTITION) cts --work $(PARTITION_WORK) --cores $(NUM_CORES)
+
+partition-route: platform
+	python3 scripts/stage.py $(PARTITION) route --work $(PARTITION_WORK) --cores $(NUM_CORES)
+
+partition-final: platform
+	python3 scripts/stage.py $(PARTITION) finish --work $(PARTITION_WORK) --cores $(NUM_CORES)
+
+# Timing views and the abstract, one corner per openroad session: with several corners
+# loaded, every view got the slow clock-to-output. The final views sit beside the GDS;
+# views of the placed partition, which let the top start in CI, have a folder of their own.
+define write_views
+	rm -f $(2)/$(PARTITION)_slow.lib $(2)/$(PARTITION)_fast.lib $(2)/$(PARTITION)_typ.lib $(2)/$(PARTITION).lef
+	for corner in slow fast typ; do \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_WORK) \
+	    ABSTRACT_SOURCE=$(1) CORNERS=$$corner VIEWS_DIR=$(abspath $(2)) RUN_LOG_NAME_STEM=views_$(1)_$$corner \
+	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl run || exit 1; \
+	done
+	test -s $(2)/$(PARTITION)_slow.lib && test -s $(2)/$(PARTITION)_fast.lib && \
+	  test -s $(2)/$(PARTITION)_typ.lib && test -s $(2)/$(PARTITION).lef
+endef
+
+partition-place-views: partition-place
+	$(call write_views,3_place,$(PARTITION_PLACE_VIEWS))
+
+partition-views: partition-final
+	$(call write_views,6_final,$(PARTITION_RESULTS))
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(PARTITION_RESULTS)/3_place.odb \
 	  --config flow/$(PARTITION)/config.mk
 	tests/faults/check_floorplan.sh $(PARTITION_RESULTS)/3_place.odb
 
-# top, on the partition's views
+# top, on the partition's views: the final ones, or those of the placed partition in CI
+TOP_STAGE = python3 scripts/stage.py $(TOP) $(1) --work $(TOP_WORK) --cores $(NUM_CORES) \
+	--inputs $(TOP_VIEWS) --make PARTITION_VIEWS=$(abspath $(TOP_VIEW_DIR)) WORK_HOME=$(abspath $(TOP_WORK))
+
 top-synth: platform
-	python3 scripts/stage.py $(TOP) synth --work $(TOP_WORK) --cores $(NUM_CORES) --inputs $(PARTITION_VIEWS)
+	$(call TOP_STAGE,synth)
 
 top-place: platform
-	python3 scripts/stage.py $(TOP) place --work $(TOP_WORK) --cores $(NUM_CORES) --inputs $(PARTITION_VIEWS)
+	$(call TOP_STAGE,place)
+
+top-cts: platform
+	$(call TOP_STAGE,cts)
+
+top-route: platform
+	$(call TOP_STAGE,route)
+
+top-final: platform
+	$(call TOP_STAGE,finish)
 
 early:
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_RESULTS)/3_place.odb -j $(NUM_CORES)
@@ -69,9 +101,24 @@ check-latency: platform
 	scripts/check_broadcast_latency.sh
 	tests/faults/broadcast_latency.sh
 
+# scan shift simulation through the placed partition's chains
+check-scan-shift:
+	scripts/check_scan_shift.py --level partition --netlist $(PARTITION_RESULTS)/3_place.odb \
+	  --work build/scan_shift/partition
+	tests/faults/scan_shift.sh $(PARTITION_RESULTS)/3_place.odb
+
+# four-state reset simulation in Icarus: no control output unknown after reset
+check-reset: platform
+	scripts/check_reset_x.sh
+	tests/faults/reset_x.sh
+
 check-withdrawn: platform
-	scripts/check_withdrawn.py rtl $(PLATFORM_DIR) $(wildcard $(PARTITION_WORK)/results $(TOP_WORK)/results)
+	scripts/check_withdrawn.py rtl $(PLATFORM_DIR) $(wildcard build/*/results)
 	tests/faults/withdrawn.sh
+
+# every level to GDS, the sign-off runs and the own checks; hours, outside CI
+signoff:
+	scripts/signoff.sh
 
 # everything CI runs
 check:

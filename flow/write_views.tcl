@@ -35,5 +35,9 @@ if {[file exists $spef]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# views of an early stage go to a folder of their own, so that they never stand in for
+# the final ones
+set views_dir [expr {[env_var_exists_and_non_empty VIEWS_DIR] ? $::env(VIEWS_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $views_dir
+write_timing_model -scene $corner $views_dir/$::env(DESIGN_NAME)_$corner.lib
+write_abstract_lef -bloat_occupied_layers $views_dir/$::env(DESIGN_NAME).lef

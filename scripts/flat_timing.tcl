@@ -1,0 +1,87 @@
+# Flat timing of the whole block in OpenSTA: the top's netlist, with each partition copy's
+# own netlist and parasitics in place of its timing view. One mode and corner a session.
+# Environment: FLAT_MODE (func, shift), FLAT_CORNER (slow, fast), FLAT_TOP and
+# FLAT_PARTITION (sign-off output folders of the two levels), FLAT_REPORT, and
+# FLAT_EXTRA_SDC (optional, read after the constraints).
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top_out $::env(FLAT_TOP)
+set partition_out $::env(FLAT_PARTITION)
+set platform build/platform/asap7
+
+# libraries of the corner
+set process [dict get {slow SS fast FF} $corner]
+foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${process}_nldm_*.lib*] {
+  read_liberty $library
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# netlists and parasitics
+read_verilog $partition_out/layout/final.v
+read_verilog $top_out/layout/final.v
+link_design tubeworm_mma
+
+set partitions [get_cells -filter "ref_name == mma_partition" *]
+if {[llength $partitions] != 4} {
+  error "expected four mma_partition copies, found [llength $partitions]"
+}
+read_spef $top_out/parasitics/$corner.spef
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $partition_out/parasitics/$corner.spef
+}
+
+# constraints of the top; the register banks have a typical view only, derated as at the
+# partition's own level
+set ::clock_tree_built 1
+source constraints/tubeworm_mma.$mode.sdc
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+  source $::env(FLAT_EXTRA_SDC)
+}
+set_propagated_clock [all_clocks]
+
+proc path_line {label paths} {
+  if {![llength $paths]} {
+    return "$label none"
+  }
+  set path [lindex $paths 0]
+  return [format "%s %.1f %s -> %s" $label [expr {[get_property $path slack] * 1e12}] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set report [open $::env(FLAT_REPORT) w]
+puts $report "mode $mode corner $corner"
+
+# worst slack over everything, then per clock
+puts $report [path_line "worst setup" [find_timing_paths -path_delay max -group_path_count 1]]
+puts $report [path_line "worst hold" [find_timing_paths -path_delay min -group_path_count 1]]
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  puts $report [path_line "setup $name" [find_timing_paths -path_delay max -to $clock -group_path_count 1]]
+  puts $report [path_line "hold $name" [find_timing_paths -path_delay min -to $clock -group_path_count 1]]
+}
+
+# paths across each partition's edge, into it and out of it
+foreach partition $partitions {
+  set instance [get_full_name $partition]
+  foreach {direction filter} {into "direction == input" out_of "direction == output"} {
+    set pins [get_pins -of_objects $partition -filter $filter]
+    puts $report [path_line "setup $direction $instance" \
+      [find_timing_paths -path_delay max -through $pins -group_path_count 1]]
+    puts $report [path_line "hold $direction $instance" \
+      [find_timing_paths -path_delay min -through $pins -group_path_count 1]]
+  }
+}
+close $report
+
+# clock insertion and skew over every register, the partitions' included
+sta::redirect_file_append_begin $::env(FLAT_REPORT)
+report_clock_latency -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+sta::redirect_file_end

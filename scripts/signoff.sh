@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# Sign-off of every level from the committed files: the partition to GDS and its views,
+# its sign-off run, the top to GDS on those views and its run, then the project's own
+# checks on the results. Every step runs, and the script ends 'N passed, M failed'.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${NUM_CORES:-8}
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+source scripts/steps.sh
+
+# a sign-off run passes here only with SIGNOFF PASS; OPEN counts as a miss
+signoff_pass() {
+  signoff run "$@" || return 1
+  python3 -c 'import json, sys; verdict = json.load(open(sys.argv[1]))["verdict"]; print(verdict); sys.exit(verdict != "PASS")' \
+    "build/signoff/$(basename "$1" .toml)/report.json"
+}
+
+partition=build/partition/results/asap7/mma_partition/base
+top=build/top/results/asap7/tubeworm_mma/base
+lefs=(build/platform/asap7/lef/*.lef "$partition/mma_partition.lef")
+
+# layout and sign-off runs, partition first
+step partition_layout make partition-views NUM_CORES="$jobs"
+step partition_signoff signoff_pass signoff/mma_partition.toml -j "$jobs"
+step top_layout make top-final NUM_CORES="$jobs"
+step top_signoff signoff_pass signoff/tubeworm_mma.toml -j "$jobs"
+
+# own checks on the results
+step flat_timing scripts/check_flat_timing.py
+step ir_sum scripts/check_ir_sum.py
+step partition_floorplan openroad -python -exit scripts/check_floorplan.py --odb "$partition/6_final.odb" \
+  --config flow/mma_partition/config.mk
+step top_floorplan openroad -python -exit scripts/check_floorplan.py --odb "$top/6_final.odb" \
+  --config flow/tubeworm_mma/config.mk
+step top_floorplan_fault tests/faults/check_top_floorplan.sh "$top/6_final.odb"
+step partition_scan_shift scripts/check_scan_shift.py --level partition --netlist "$partition/6_final.v" \
+  --work build/scan_shift/final_partition
+step top_scan_shift scripts/check_scan_shift.py --level top --netlist "$top/6_final.v" \
+  --partition-netlist "$partition/6_final.v" --work build/scan_shift/final_top
+step pass_through_stages scripts/check_pass_through.py "$top/6_final.v" --lef "${lefs[@]}"
+step pass_through_fault tests/faults/pass_through.sh "$top/6_final.odb" "$partition/mma_partition.lef"
+step reset_four_state make check-reset
+step broadcast_latency make check-latency
+step withdrawn_macro make check-withdrawn
+
+finish_steps
