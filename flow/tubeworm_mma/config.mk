@@ -22,6 +22,7 @@ export PARTITION_VIEWS ?= $(PROJECT_DIR)/build/partition/results/asap7/mma_parti
 export PARTITION_LEF ?= $(PARTITION_VIEWS)/mma_partition.lef
 export PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/mma_partition_slow.lib
 export PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/mma_partition_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/6_final.gds
 
 # shared-memory macro, typical view only
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

@@ -16,8 +16,30 @@ set east [expr {$die_width - $edge_margin - $partition_width}]
 set south [expr {$bottom_margin}]
 set north [expr {$bottom_margin + $partition_height + $spine}]
 
-# The spine is exactly 12 um. The M4 pins of one mirrored pair of partitions then sit half a
-# track off unless the partition's height is an odd multiple of 0.024 um.
+# The partition's M4 pins face the middle column. Mirrored in y, the south pair has them on
+# tracks, and the north pair is moved down onto the tracks too, which can narrow the arms
+# below 12 um by up to one pitch. Pins off track have no access point (DRT-0073).
+set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$grid getGridPatternY 0] track_origin track_count track_step
+set pin_centre ""
+foreach mterm [$partition getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] eq "M4"} {
+        set pin_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        break
+      }
+    }
+  }
+}
+if {$pin_centre eq ""} {
+  error "no M4 pin on [$partition getName]"
+}
+set north_centre [expr {round($north * $dbu) + $pin_centre}]
+set on_track [expr {$track_origin + (($north_centre - $track_origin) / $track_step) * $track_step}]
+set north [expr {($on_track - $pin_centre) / double($dbu)}]
+puts [format "north partitions at y %.3f um, arms %.3f um" $north [expr {$north - $south - $partition_height}]]
+
 place_macro -macro_name u_part0 -location [list $west $north] -orientation R0 -exact
 place_macro -macro_name u_part1 -location [list $east $north] -orientation MY -exact
 place_macro -macro_name u_part2 -location [list $west $south] -orientation MX -exact
