@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all platform cases bench check clean \
 	partition-synth partition-place partition-cts partition-route partition-final \
-	partition-place-views partition-views top-synth top-place top-cts top-route top-final \
+	partition-place-views partition-views top-synth top-place top-cts top-route top-final top-views \
 	check-floorplan early check-latency check-scan-shift check-reset check-withdrawn signoff
 
 all: bench
@@ -52,21 +52,21 @@ partition-final: platform
 # loaded, every view got the slow clock-to-output. The final views sit beside the GDS;
 # views of the placed partition, which let the top start in CI, have a folder of their own.
 define write_views
-	rm -f $(2)/$(PARTITION)_slow.lib $(2)/$(PARTITION)_fast.lib $(2)/$(PARTITION)_typ.lib $(2)/$(PARTITION).lef
+	rm -f $(2)/$(3)_slow.lib $(2)/$(3)_fast.lib $(2)/$(3)_typ.lib $(2)/$(3).lef
 	for corner in slow fast typ; do \
-	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(PARTITION)/config.mk WORK_HOME=$(CURDIR)/$(PARTITION_WORK) \
+	  $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(3)/config.mk WORK_HOME=$(abspath $(4)) $(5) \
 	    ABSTRACT_SOURCE=$(1) CORNERS=$$corner VIEWS_DIR=$(abspath $(2)) RUN_LOG_NAME_STEM=views_$(1)_$$corner \
 	    RUN_SCRIPT=$(CURDIR)/flow/write_views.tcl run || exit 1; \
 	done
-	test -s $(2)/$(PARTITION)_slow.lib && test -s $(2)/$(PARTITION)_fast.lib && \
-	  test -s $(2)/$(PARTITION)_typ.lib && test -s $(2)/$(PARTITION).lef
+	test -s $(2)/$(3)_slow.lib && test -s $(2)/$(3)_fast.lib && \
+	  test -s $(2)/$(3)_typ.lib && test -s $(2)/$(3).lef
 endef
 
 partition-place-views: partition-place
-	$(call write_views,3_place,$(PARTITION_PLACE_VIEWS))
+	$(call write_views,3_place,$(PARTITION_PLACE_VIEWS),$(PARTITION),$(PARTITION_WORK))
 
 partition-views: partition-final
-	$(call write_views,6_final,$(PARTITION_RESULTS))
+	$(call write_views,6_final,$(PARTITION_RESULTS),$(PARTITION),$(PARTITION_WORK))
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --odb $(PARTITION_RESULTS)/3_place.odb \
@@ -91,6 +91,10 @@ top-route: platform
 
 top-final: platform
 	$(call TOP_STAGE,finish)
+
+# hand-off views of the top, on the final partition views
+top-views: top-final
+	$(call write_views,6_final,$(TOP_RESULTS),$(TOP),$(TOP_WORK),PARTITION_VIEWS=$(abspath $(TOP_VIEW_DIR)))
 
 early:
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_RESULTS)/3_place.odb -j $(NUM_CORES)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Flat timing across the hierarchy: every mode at the slow and fast corners, from the
+"""Flat timing across the hierarchy: every mode at the SS and FF corners, from the
 sign-off outputs of the top and the partition (final netlists and extracted parasitics).
 
     scripts/check_flat_timing.py [--top build/signoff/tubeworm_mma]
@@ -18,7 +18,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 MODES = ["func", "shift"]
-CORNERS = ["slow", "fast"]
+CORNERS = ["SS", "FF"]
 LINE = re.compile(r"^(worst setup|worst hold|setup \S+|hold \S+|setup (?:into|out_of) \S+|hold (?:into|out_of) \S+) "
                   r"(-?\d+\.\d+|none)")
 

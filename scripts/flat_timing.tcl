@@ -1,6 +1,6 @@
 # Flat timing of the whole block in OpenSTA: the top's netlist, with each partition copy's
 # own netlist and parasitics in place of its timing view. One mode and corner a session.
-# Environment: FLAT_MODE (func, shift), FLAT_CORNER (slow, fast), FLAT_TOP and
+# Environment: FLAT_MODE (func, shift), FLAT_CORNER (SS, FF), FLAT_TOP and
 # FLAT_PARTITION (sign-off output folders of the two levels), FLAT_REPORT, and
 # FLAT_EXTRA_SDC (optional, read after the constraints).
 
@@ -11,7 +11,7 @@ set partition_out $::env(FLAT_PARTITION)
 set platform build/platform/asap7
 
 # libraries of the corner
-set process [dict get {slow SS fast FF} $corner]
+set process $corner
 foreach library [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${process}_nldm_*.lib*] {
   read_liberty $library
 }

@@ -71,15 +71,17 @@ def main():
     stage_of_target = {"place_gp": "place", "grt": "route"}.get(args.target, args.target)
     digests = digest(args.level, stage_of_target, args.inputs)
 
-    # results of unchanged stages become newer than every source, in stage order
+    # results of unchanged stages become newer than every source, in stage order; from the
+    # first changed stage on they are dated back, since ORFS does not depend on every input
     now = time.time()
+    changed = False
     for index, (name, value) in enumerate(digests):
         prefix = STAGES[index][1]
         outputs = sorted(results.glob(prefix + "*")) if results.exists() else []
-        if record.get(name) != value or not outputs:
-            break
+        changed = changed or record.get(name) != value or not outputs
+        stamp = 0 if changed else now + index
         for path in outputs:
-            os.utime(path, (now + index, now + index))
+            os.utime(path, (stamp, stamp))
 
     make_target = TARGETS[args.target]
     if make_target is None:

@@ -68,5 +68,9 @@ export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/placed.tcl
 # nearest row, so legalization may move a cell that far.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 
+# clock tree: in run T13 one unbuffered net of the register tree spanned 100 um with 14 loads
+# and read 134 ps at global route, against its placement estimate, which left 821 hold misses
+export CTS_BUF_DISTANCE = 40
+
 # final report: M8 and M9 carry the grid but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -49,6 +49,11 @@ foreach {bterm buffer} $chains {
   }
   $buffer setPlacementStatus PLACED
   $crossing setDoNotTouch 1
+
+  # The strip between the west edge and the partitions holds one port buffer a row. Hold
+  # buffers that repair put on the port's own net filled it, and legalization after global
+  # route failed on seven port buffers (DPL-0036).
+  [$bterm getNet] setDoNotTouch 1
 }
 puts "pass-through: [llength $removed] repeaters taken out, [expr {[llength $chains] / 2}] port buffers placed"
 
