@@ -93,3 +93,61 @@ that the specification fixes at a port.
      - an operation is queued with nothing in flight for about one cycle, which no timed read can target
    * - drain hold held to the end of an ``MMA``
      - a ``STORED`` behind an ``MMA`` on its tile starts later; the specification gives a minimum delay and no maximum, and the workload still measures 32.00
+
+Own checks
+----------
+
+The checks below cover what ``signoff`` does not measure. Each one is shown failing on a
+deliberately bad input by the script of the same name under ``tests/faults/``. ``make check``
+runs the first three of them on every landing, and ``make signoff`` runs all of them on the
+final databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Bad input that it fails
+   * - ``scripts/check_scan_shift.py``
+     - traces every chain from ``scan_in`` to ``scan_out`` through the netlist, then shifts a
+       random stream through all chains in Verilator (cells modelled from Liberty, ``scan_en``
+       at 1, every clock at 10 ns) and compares each ``scan_out`` with its input delayed by the
+       chain's length and inverted by its parity; also checks the chain's clock, its partition
+       and that it does not end on a synchronizer's first stage
+     - a chain joined to another, a flop's scan enable held low, and a small netlist with
+       mixed clocks, a wrong partition and a synchronizer at the end
+   * - ``scripts/check_reset_x.sh``
+     - converts the RTL with Yosys, keeping every register unknown, and runs it in Icarus from
+       power-up through all three resets, then one operation, one LSU request and one APB read;
+       44 control signals (the ports' valid and ready outputs, and the partitions' command
+       valids) must be 0 or 1 at every clock edge after reset
+     - ``mc_valid`` without its reset
+   * - ``scripts/check_broadcast_latency.sh``
+     - a probe testbench outside the sign-off bench measures the cycles from the B-address
+       register to each partition's operand input register, for every bank
+     - an extra register stage in the broadcast
+   * - ``scripts/check_floorplan.py``
+     - holds a placed or routed database to its flow settings: utilization, aspect ratio,
+       macro orientations and channels, pin edges and layers, routing layers, scan chains and
+       the SLVT share; at the top also the outline ratio, the partitions' places and the spine
+       arms
+     - a register bank, an SRAM or a partition turned, a pin on the wrong edge or layer, a
+       partition moved into the arm, SLVT cells over 28%
+   * - ``scripts/check_pass_through.py``
+     - walks the top's final netlist back from every ``tfb_out`` bit and counts the fclk flops
+       on every path from ``tfb_in`` of the same bit; exactly two are allowed
+     - one bit with a stage bypassed and one with a third flop
+   * - ``scripts/check_flat_timing.py``
+     - times the whole block in OpenSTA from both levels' final netlists and each partition
+       copy's own extracted parasitics, in both modes at SS and FF, and reports the worst
+       slack, the paths across each partition's edge and the clock latency and skew over
+       every register
+     - the constraints with 400 ps more setup uncertainty on gclk
+   * - ``scripts/check_ir_sum.py``
+     - adds the static IR drop of the top and the partition per rail, from their sign-off
+       runs, against 3%
+     - a sum of 3.1% and a missing rail
+   * - ``scripts/check_withdrawn.py``
+     - searches the RTL, the platform copy and every netlist, DEF, LEF and GDS of both levels
+       for the withdrawn 256x128 macro
+     - a netlist that instantiates it

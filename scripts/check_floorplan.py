@@ -38,6 +38,7 @@ LEVELS = {
         "bank_master": "fakeregfile_64x64",
         "banks": 4,
         "channel_um": (7.5, 8.5),
+        "hop_buffers": True,
         "scan_chains": 4,
         "scan_clocks": {"gclk"},
         "scan_enable": "scan_en",
@@ -404,8 +405,8 @@ def check_scan(report, block, spec):
                 f"every SE on {spec['scan_enable']}" if not enable_bad
                 else f"{len(enable_bad)} SE pins off {spec['scan_enable']}, e.g. {enable_bad[0]}")
 
-    # Timing repair at the top buffers some flop outputs that also feed the next SI, so
-    # there a hop is looked up from the net in front of its buffers.
+    # Hold repair buffers some flop outputs that also feed the next SI, so a hop is looked
+    # up from the net in front of its buffers.
     hop_buffers = spec.get("hop_buffers", False)
     by_si_net = {}
     for inst in flops:
