@@ -5,13 +5,14 @@ Tubeworm-MMA is placed once in each shader core, between the warp scheduler (sou
 (north) and the register bus (west). A neighbouring texture unit's fill bus passes through it
 from west to east. These notes give what chip integration needs beyond the interface
 specification. The hand-off views (GDS, LEF, Liberty, netlists, SPEF and SDC of both levels)
-are not produced yet, because neither level is routed.
+of the partition are produced by ``make partition-views``; those of the top are not, because
+the top is not routed yet.
 
 Outline and pins
 ----------------
 
-The outline is 323.632 x 208.08 um with the partition at its current size (run T11). It is
-derived from the partition's size and is fixed at RTL freeze.
+The outline is 323.632 x 208.08 um (1.555:1). It is derived from the partition's size and is
+fixed from the RTL freeze at commit ``b800cc8`` on.
 
 .. list-table::
    :header-rows: 1

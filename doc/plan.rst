@@ -280,12 +280,15 @@ shared memory fills the middle column, and a spine crosses the block at half hei
      - north band
      - stage 1 in a fence near one third of the width, stage 2 near two thirds
    * - outline
-     - 323.632 x 208.08 (run T11), planned as about 310 x 194
-     - 1.56:1, fixed at RTL freeze
+     - 323.632 x 208.08, planned as about 310 x 194
+     - 1.555:1, fixed at RTL freeze
 
 The outline follows from the stack: its width is two partition widths, the 112 um middle
 column and two 3 um edges, and its height two partition heights, the 12 um spine and two 3 um
-edges. The partition's core is sized for 54% utilization of the synthesized cells, the scan
+edges. With the partition at 102.816 x 95.04 um that is 323.632 x 208.08 um (1.555:1), and it
+is fixed from the RTL freeze at commit ``b800cc8`` on. The north partitions sit 0.024 um
+lower than the stack gives, so that their M4 pins are on the top's tracks, and the spine's
+arms are 11.976 um wide. The partition's core is sized for 54% utilization of the synthesized cells, the scan
 flops, the taps and the four register banks.
 
 Inside a partition the register banks form two face-to-face pairs (MY and R0 around an 8 um

@@ -7,7 +7,8 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run.
+Empty cells were not measured in that run. Figures of run P4 are those of its sign-off run
+(extracted parasitics, SS for setup and FF for hold), and its DRC column is the kit deck's count.
 
 .. list-table::
    :header-rows: 1
@@ -210,3 +211,80 @@ Empty cells were not measured in that run.
      - 34,544
      - 
      - p3-partition-global-route
+   * - T12
+     - tubeworm_mma
+     - global route, stopped (DRT-0073, pins off track)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - t-top-clock-and-route
+   * - T13
+     - tubeworm_mma
+     - global route with repair, stopped (DPL-0036)
+     - +1.1 (tree)
+     - 
+     - -107 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - t-top-clock-and-route
+   * - T14
+     - tubeworm_mma
+     - global route with repair, buffers 40 um apart in the tree
+     - +6.6 (tree)
+     - 
+     - -39.6 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - t-top-clock-and-route
+   * - T15
+     - tubeworm_mma
+     - global route with repair on the routed partition's views (not finished)
+     - +3.9 (tree)
+     - 
+     - -181.6 (global route, during repair)
+     - 
+     - 
+     - 
+     - 
+     - t-top-clock-and-route
+   * - P4
+     - mma_partition
+     - detailed route, GDS, views, sign-off run
+     - +4.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 32,919
+     - 4,354.9
+     - p4-partition-detailed-route
+   * - P5
+     - mma_partition
+     - global route with M2 and M3 reserves of 50% and 40%, failed (GRT-0116)
+     - 
+     - 
+     - 
+     - 141
+     - 
+     - 
+     - 
+     - p4-partition-detailed-route
+   * - P6
+     - mma_partition
+     - slew repair on the routed database, stopped
+     - 
+     - 
+     - 
+     - 
+     - 412,835 (first pass, 40%)
+     - 
+     - 
+     - p4-partition-detailed-route

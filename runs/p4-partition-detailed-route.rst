@@ -57,6 +57,44 @@ collector's channel between the register-bank pairs, at x 18 to 25 um and y 67 t
 and failed there (``GRT-0116``). The setting was not kept. The last violations of P4 also
 lay in the lanes and tiles, against the M4 rails of the grid, not in the channel.
 
-The antenna check after routing found no violation. Fill added 37,031 filler and decap
-cells (57% utilization with them counted as free). The figures of the routed and extracted
-partition are those of its sign-off run.
+The antenna check after routing found no violation, and fill added 37,031 filler and decap
+cells.
+
+Sign-off
+--------
+
+``signoff run signoff/mma_partition.toml`` on the final database passed every check that
+judges the layout and the netlists except ``electrical``: 157 pins over the 320 ps slew limit
+at SS, on eleven nets in lane 1 (the scan enable of the ``l3_sum`` register and the select
+nets of the tile, up to 380 ps). The other checks failed only on rows of ``signoff/pending``
+that were written before the layout existed, which have been removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, func, SS
+     - +4.8 ps (``u_command/pair[0]`` to ``g_lane[2].u_lane/l1_shift[2]``)
+   * - hold slack, func, FF
+     - +0.5 ps (``scan_en`` to ``u_command/entry`` SE)
+   * - port skew, func, SS
+     - 27.4 ps (at most 62.5)
+   * - clock latency, skew, slew
+     - 263 ps, 42.6 ps, 36.1 ps at TT
+   * - static IR drop
+     - VDD 0.62%, VSS 0.58% (at most 1%)
+   * - power, workload run, TT
+     - 29.1 mW, of which 23.7 mW the register banks at 1.5 mW each
+   * - placed cells, utilization
+     - 32,919, 57.1% of the core
+   * - DRC, LVS, antennas
+     - clean
+   * - equivalence, RTL match
+     - 3,545 of 3,545 registers proved
+
+Run P6 tried to repair the slew on the routed database: extraction, ``repair_design`` with a
+20% margin (10 buffers in 10 nets), legalization, the wires of the 467 nets on moved or new
+cells removed, incremental global route and ``detailed_route``. The router's first pass
+reported 412,835 violations at 40% and was stopped. The cause was not found. The slew stays
+open in ``signoff/pending``.

@@ -32,4 +32,22 @@ buffer and read 134 ps of wire delay to one leaf:
     ...
                              -71.5   slack (VIOLATED)
 
-T14 builds the tree with buffers at most 40 um apart (``CTS_BUF_DISTANCE``).
+T14 built the tree with buffers at most 40 um apart (``CTS_BUF_DISTANCE``). After the tree it
+needed 795 hold buffers instead of 1,400 and met setup by 6.6 ps and hold by 9.7 ps. At
+global route 1,246 endpoints missed hold again, and repair left the worst at -39.6 ps (TNS
+-147 ps, ``u_drain`` scan inputs), with ``RSZ-0064``. Global route had no overflow and the
+legalization after it passed.
+
+T15 is the first top run on the views of the routed partition (run P4). After the tree it met
+setup by 3.9 ps and hold by 8.6 ps with 663 hold buffers; the paths from the partitions'
+``res_data`` into the drain had 13 ps of hold. With global-route parasitics, 2,090 endpoints
+missed hold, and the repair had reached -181.6 ps (TNS -57.8 ns) at its 500th step, with
+setup at -40.8 ps on a pass-through stage input. The run had not reached detailed routing
+when this record was written.
+
+The clock latency of the top's register tree is estimated about 100 to 190 ps lower after
+placement than after global route, so the tree is balanced and hold is repaired against the
+wrong latencies. The estimate takes every clock wire at M5's resistance (19 ohm/um) and the
+global route's layers have about the same, so the gap is in the wire lengths and their
+topology, not the layer. This is open: the next attempt times the tree after a global route
+of the clock nets alone, before hold repair.

@@ -8,6 +8,8 @@ colours = {
     "cell:g_bank": 0x2e7d32, "cell:u_broadcast": 0x6a1b9a, "cell:u_pass_through": 0xc62828, "cell:u_sequencer": 0x1565c0,
     "cell:g_cmd": 0x00838f, "cell:u_lsu": 0xef6c00, "cell:u_drain": 0x8d6e63, "cell:u_issue": 0x5d4037,
     "cell:u_completion": 0x455a64, "cell:u_apb": 0xad1457, "cell:u_apb_gclk": 0xad1457, "cell:u_resets": 0x000000,
+    "cell:g_lane": 0x2e7d32, "cell:u_collector": 0x6a1b9a, "cell:u_banks": 0xef6c00, "cell:u_operand": 0x1565c0,
+    "cell:u_result": 0xc62828, "cell:u_command": 0x00838f,
 }
 other = 0x707070
 

@@ -11,27 +11,32 @@ four times under the top `tubeworm_mma`.
 
 ![Placed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_placed.png)
 
-The design is not signed off. The table gives each target against the latest measured figure
-and the run that produced it; the runs table in `runs/` has the rest.
+The design is not signed off. The partition is routed, has a GDS and a full sign-off run,
+and misses only the slew limit on eleven nets. The top has its clock tree and global route
+but is not routed yet. The table gives each target against the latest measured figure and the
+run that produced it; `runs/` has the rest.
+
+![Routed partition: the four register banks in two face-to-face pairs on the west side with the collector between them, the lanes and tiles filling the rest, and the operand input and result output by the pins on the east edge](doc/images/mma_partition_routed.png)
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +3.2 ps after clock tree and global route; top +71.6 ps after placement | P3-grt, T11 (estimates before detailed routing) |
-| fclk 1.0 GHz, pclk 100 MHz | +119.1 ps, +5,438.6 ps after placement | T11 |
-| hold 10 ps at FF | partition +9.8 ps after global route; top not measured | P3-grt |
-| port budgets (560, 500, 500 and 4,000 ps) | in the constraints; judged only at sign-off | open |
-| modes `func` and `shift` | constraints for both; early check passes on the partition | P2 |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +4.8 ps at sign-off; top +3.9 ps after its clock tree | P4 sign-off, T15 |
+| fclk 1.0 GHz, pclk 100 MHz | top only: -40.8 ps on fclk during repair at global route; +119.1 ps and +5,438.6 ps after placement | T15, T11 |
+| hold 10 ps at FF | partition +0.5 ps at sign-off; top +8.6 ps after its tree, but down to -181.6 ps at global route | P4 sign-off, T15 |
+| port budgets (560, 500, 500 and 4,000 ps) | partition's own budgets met at sign-off (port skew 27 ps); the top's not judged yet | P4 sign-off |
+| modes `func` and `shift` | both met on the partition at SS, TT and FF | P4 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
 | broadcast latency at most 4 gclk cycles | 4 cycles for every bank and partition (104 fragments) | probe testbench, `make check-latency` |
-| pass-through: exactly two fclk stages | two fclk cycles on every transfer in the bench; the netlist count is not written | open |
-| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 53.3% (cells, taps and macros), 1.08:1, M5 top layer | P2, floorplan check |
-| top routes to M7, M8 and M9 power | grid to M9 built, routing not run; sampled global-route overflow 95 | T11 |
-| channels between partitions at most 12 um | spine arms 12.000 um | T11 |
-| outline about 1.6:1 | 323.632 x 208.08 um, 1.56:1 (follows the partition's size) | T11 |
-| SLVT at most 28% | partition 0.5% after global route; top 0% after placement | P3-grt, T11 |
-| static IR drop within 3% per rail | not run | open |
-| cells: 25,000 per partition, 16,000 top (estimates) | 31,160 per partition placed; 18,141 top placed with its 20 macros | P2, T11 |
-| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or the synthesized and placed databases of either level | `make check-withdrawn` in CI |
+| pass-through: exactly two fclk stages | two on all 257 bits of the placed top's netlist | `scripts/check_pass_through.py`, T11 |
+| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing (53.3% placed), 1.08:1, nothing above M5 | P4 sign-off |
+| top routes to M7, M8 and M9 power | grid to M9; global route on M2 to M7 with no overflow | T14, T15 |
+| channels between partitions at most 12 um | spine arms 11.976 um | T15 |
+| outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | T11 to T15 |
+| SLVT at most 28% | partition 0.5% (162 of 32,919 cells); top 0% after placement | P4, T11 |
+| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top not measured | P4 sign-off |
+| cells: 25,000 per partition, 16,000 top (estimates) | 32,919 per partition routed (29,646 logic cells at synthesis); 18,141 top placed with its 20 macros | P4, T11 |
+| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
+| DRC and LVS | partition clean (no class beyond the stock block's markers) | P4 sign-off |
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
@@ -42,15 +47,22 @@ Open items, each with its figure, are listed in `signoff/pending`.
 | `doc/interface.rst` | ports, operations, numerics, ordering, registers, resets: the specification that the testbench checks |
 | `doc/plan.rst` | structure, partition interface and timing, floorplan, clocks, scan, power, budgets |
 | `doc/integration.rst` | outline, pins, port budgets, power feed and software rules for chip integration |
-| `doc/verification.rst` | testbench runs, mutant results and the survivors that no port shows |
+| `doc/verification.rst` | testbench runs, coverage, mutant results, the survivors that no port shows, and the own checks |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `runs/` | table of runs and records of the runs that decided something |
+
+## RTL freeze
+
+The RTL is frozen at commit `b800cc8`, the last one that changed `rtl/`. The outline derived
+from the floorplan stack is fixed with it: 323.632 um wide and 208.08 um high, a ratio of
+1.555:1. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## Building and testing
 
 The tools are those of this machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys
-with `read_slang`, Verilator, Python 3 and the installed sign-off command `signoff`, which the
-project needs and does not contain. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+with `read_slang`, Verilator, Icarus Verilog, OpenSTA, KLayout, Python 3 and the installed
+sign-off command `signoff`, which the project needs and does not contain. Only `SIGNOFF PASS`
+from `signoff` counts as signed off.
 
 The test command, which CI runs on every landing:
 
@@ -59,8 +71,9 @@ The test command, which CI runs on every landing:
 It runs the model's self-test, checks that the generated cases are current, runs `signoff run
 --only lock,design,bench,coverage,mutants` on both levels, takes the partition through
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
---early` on both levels, the broadcast-latency probe and the withdrawn-macro search, and ends
-with a line 'N passed, M failed'. A run from a clean checkout takes about 20 minutes.
+--early` on both levels, the scan shift simulation of the placed partition, the
+broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
+ends with a line 'N passed, M failed'. A run from a clean checkout takes about 25 minutes.
 
 | Target | Result |
 |---|---|
@@ -68,7 +81,13 @@ with a line 'N passed, M failed'. A run from a clean checkout takes about 20 min
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | sign-off bench on both levels |
 | `make partition-place`, `make top-place` | each level through global placement |
+| `make partition-views` | the partition to GDS, with its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
+| `make top-final`, `make top-views` | the top to GDS on the partition's final views, and its own views |
 | `make check` | everything CI runs |
+| `make signoff` | both levels from the committed files to GDS, `signoff run` on the partition and then the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI |
+
+`runs/signoff.csv` is written by `signoff run --record`; the check `record` compares later runs
+with it.
 
 `build/` may be a link to a folder outside the checkout. Stages are redone when the content of
 their inputs changes.
