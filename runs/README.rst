@@ -288,3 +288,25 @@ Empty cells were not measured in that run. Figures of run P4 are those of its si
      - 
      - 
      - p4-partition-detailed-route
+   * - P7
+     - mma_partition
+     - slew repair with guides on the touched nets alone, stopped
+     - 
+     - 
+     - 
+     - 
+     - 412,283 (first pass, 30%)
+     - 
+     - 
+     - p4-partition-detailed-route
+   * - P8
+     - mma_partition
+     - slew repair, extraction in a session of its own; stopped unfinished when the session ended
+     - 
+     - 
+     - 
+     - 
+     - 2,737 after the first pass, 789 after the second
+     - 
+     - 
+     - p4-partition-detailed-route

@@ -96,5 +96,10 @@ that were written before the layout existed, which have been removed.
 Run P6 tried to repair the slew on the routed database: extraction, ``repair_design`` with a
 20% margin (10 buffers in 10 nets), legalization, the wires of the 467 nets on moved or new
 cells removed, incremental global route and ``detailed_route``. The router's first pass
-reported 412,835 violations at 40% and was stopped. The cause was not found. The slew stays
-open in ``signoff/pending``.
+reported 412,835 violations at 40% and was stopped. Run P7 kept guides on the 467 nets alone
+and met the same count at 30%, so the guides were not the cause. Extraction was: it drops the
+router's patches from the database in memory, and every wire that needed one then broke a
+rule. Run P8 extracts in a session of its own (``flow/eco_extract.tcl``) and repairs in a
+second one that reads the SPEF (``flow/eco.tcl``). Its passes left 2,737 and then 789
+violations, about as the first passes of P4 went, and it had not finished when the session's
+runs ended, so the repaired database has no sign-off run yet.

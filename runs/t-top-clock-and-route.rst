@@ -41,9 +41,9 @@ legalization after it passed.
 T15 is the first top run on the views of the routed partition (run P4). After the tree it met
 setup by 3.9 ps and hold by 8.6 ps with 663 hold buffers; the paths from the partitions'
 ``res_data`` into the drain had 13 ps of hold. With global-route parasitics, 2,090 endpoints
-missed hold, and the repair had reached -181.6 ps (TNS -57.8 ns) at its 500th step, with
-setup at -40.8 ps on a pass-through stage input. The run had not reached detailed routing
-when this record was written.
+missed hold. The repair stood at -181.6 ps (TNS -57.8 ns) at its 500th step and at -159.3 ps
+(TNS -11.3 ns) at its 2,800th, after more than an hour, with setup at -40.8 ps on a
+pass-through stage input. It had not reached detailed routing when the session's runs ended.
 
 The clock latency of the top's register tree is estimated about 100 to 190 ps lower after
 placement than after global route, so the tree is balanced and hold is repaired against the

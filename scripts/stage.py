@@ -27,12 +27,13 @@ STAGES = [
     ("place", "3_", ["flow/scan_stitch.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl"]),
     ("route", "5_", []),
+    ("eco", "5_4_", ["flow/eco_extract.tcl", "flow/eco.tcl"]),
     ("finish", "6_", ["flow/write_views.tcl"]),
 ]
 RTL = {"mma_partition": ["rtl/common/*.sv", "rtl/partition/*.sv"],
        "tubeworm_mma": ["rtl/common/*.sv", "rtl/top/*.sv", "rtl/partition/mma_partition.sv"]}
 TARGETS = {"synth": "synth", "floorplan": "floorplan", "place_gp": None, "place": "place",
-           "cts": "cts", "grt": "grt", "route": "route", "finish": "finish"}
+           "cts": "cts", "grt": "grt", "route": "route", "eco": "route", "finish": "finish"}
 
 
 def digest(level, upto, extra):
@@ -51,6 +52,11 @@ def digest(level, upto, extra):
         if name == upto:
             break
     return digests
+
+
+def run(command):
+    print(" ".join(command), flush=True)
+    return subprocess.call(command)
 
 
 def main():
@@ -88,9 +94,26 @@ def main():
         make_target = str(results / "3_3_place_gp.odb")
     command = ["make", "-C", os.environ["FLOW_HOME"],
                f"DESIGN_CONFIG={ROOT}/flow/{args.level}/config.mk",
-               f"WORK_HOME={work}", f"NUM_CORES={args.cores}", *args.make, make_target]
-    print(" ".join(command), flush=True)
-    status = subprocess.call(command)
+               f"WORK_HOME={work}", f"NUM_CORES={args.cores}", *args.make]
+
+    # The repair on the routed database is no ORFS stage: after route, whenever its digest
+    # changed, it extracts the routed wires and then rewrites 5_route.odb for the finish.
+    names = [name for name, _ in digests]
+    if "eco" in names:
+        eco_digest = digests[names.index("eco")][1]
+        if record.get("eco") != eco_digest or not (results / "5_4_eco.odb").exists():
+            status = run(command + ["route"])
+            if status != 0:
+                return status
+            for name, script in (("5_4_eco_extract", "flow/eco_extract.tcl"), ("5_4_eco", "flow/eco.tcl")):
+                output = results / (name + (".spef" if name.endswith("extract") else ".odb"))
+                output.unlink(missing_ok=True)
+                status = run(command + [f"RUN_SCRIPT={ROOT}/{script}", f"RUN_LOG_NAME_STEM={name}", "run"])
+                if status != 0 or not output.exists():
+                    print(f"stage: {script} did not write {output.name}", flush=True)
+                    return status or 1
+
+    status = run(command + [make_target])
     if status != 0:
         return status
 

@@ -38,6 +38,9 @@ run that produced it; `runs/` has the rest.
 | no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
 | DRC and LVS | partition clean (no class beyond the stock block's markers) | P4 sign-off |
 
+Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
+from run T11's placed database and the partition's from run P4's final one.
+
 Open items, each with its figure, are listed in `signoff/pending`.
 
 ## Documents
@@ -81,7 +84,7 @@ ends with a line 'N passed, M failed'. A run from a clean checkout takes about 2
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | sign-off bench on both levels |
 | `make partition-place`, `make top-place` | each level through global placement |
-| `make partition-views` | the partition to GDS, with its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
+| `make partition-views` | the partition to GDS, with the electrical repair on the routed database (`flow/eco.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
 | `make top-final`, `make top-views` | the top to GDS on the partition's final views, and its own views |
 | `make check` | everything CI runs |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on the partition and then the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI |
