@@ -99,8 +99,9 @@ Own checks
 
 The checks below cover what ``signoff`` does not measure. Each one is shown failing on a
 deliberately bad input by the script of the same name under ``tests/faults/``. ``make check``
-runs the first three of them on every landing, and ``make signoff`` runs all of them on the
-final databases.
+runs the scan shift simulation and the floorplan check of the placed partition, the reset
+simulation, the broadcast-latency probe and the withdrawn-macro search on every landing, and
+``make signoff`` runs all of them on the final databases.
 
 .. list-table::
    :header-rows: 1
