@@ -246,10 +246,10 @@ Empty cells were not measured in that run. Figures of run P4 are those of its si
      - t-top-clock-and-route
    * - T15
      - tubeworm_mma
-     - global route with repair on the routed partition's views (not finished)
+     - global route with repair on the routed partition's views, stopped (DPL-0036)
      - +3.9 (tree)
      - 
-     - -181.6 (global route, during repair)
+     - -159.3 (global route, after repair)
      - 
      - 
      - 

@@ -41,9 +41,10 @@ legalization after it passed.
 T15 is the first top run on the views of the routed partition (run P4). After the tree it met
 setup by 3.9 ps and hold by 8.6 ps with 663 hold buffers; the paths from the partitions'
 ``res_data`` into the drain had 13 ps of hold. With global-route parasitics, 2,090 endpoints
-missed hold. The repair stood at -181.6 ps (TNS -57.8 ns) at its 500th step and at -159.3 ps
-(TNS -11.3 ns) at its 2,800th, after more than an hour, with setup at -40.8 ps on a
-pass-through stage input. It had not reached detailed routing when the session's runs ended.
+missed hold. The repair stood at -181.6 ps (TNS -57.8 ns) at its 500th step and ended after
+87 minutes at -159.3 ps (TNS -11.3 ns, ``RSZ-0064``), with setup at -40.8 ps on a
+pass-through stage input and about 6,000 cells more than T13. Legalization after it then
+failed on one port buffer (``DPL-0036``, ``input486``), and the run stopped in global route.
 
 The clock latency of the top's register tree is estimated about 100 to 190 ps lower after
 placement than after global route, so the tree is balanced and hold is repaired against the

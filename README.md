@@ -22,7 +22,7 @@ run that produced it; `runs/` has the rest.
 |---|---|---|
 | gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +4.8 ps at sign-off; top +3.9 ps after its clock tree | P4 sign-off, T15 |
 | fclk 1.0 GHz, pclk 100 MHz | top only: -40.8 ps on fclk during repair at global route; +119.1 ps and +5,438.6 ps after placement | T15, T11 |
-| hold 10 ps at FF | partition +0.5 ps at sign-off; top +8.6 ps after its tree, but down to -181.6 ps at global route | P4 sign-off, T15 |
+| hold 10 ps at FF | partition +0.5 ps at sign-off; top +8.6 ps after its tree, but -159.3 ps after repair at global route | P4 sign-off, T15 |
 | port budgets (560, 500, 500 and 4,000 ps) | partition's own budgets met at sign-off (port skew 27 ps); the top's not judged yet | P4 sign-off |
 | modes `func` and `shift` | both met on the partition at SS, TT and FF | P4 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
