@@ -34,6 +34,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after floorplan and placement"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned and address bits 1:0 are ignored, as the APB register section of the interface specification states"
+
 [[crossing]]
 scheme = "reset"
 from = ["grst_n", "frst_n", "prst_n"]
