@@ -367,6 +367,44 @@ partition's own power from its sign-off run, the 6 mW of its register banks incl
 the top sees a partition only as an abstract. The sum of the partition's drop and the top's
 drop at that partition is held to 3% per rail.
 
+The top's straps are listed per supply in the table below. The M6 straps over a partition are
+four times as dense as elsewhere because its M5 pins are only 0.12 um wide. The drop analysis
+draws a partition's current from the middle of each pin, and the pin carries it to the next
+M6 crossing. Core M5 straps stop at a partition's halo, so at 5.4 um the rail ends beside a
+partition were up to 5.6 um from a strap, and 2.7 um halves that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - M5
+     - 0.12
+     - 2.7
+     - core, outside the partitions
+   * - M6
+     - 0.288
+     - 10.8
+     - everywhere
+   * - M6
+     - 0.288
+     - 2.7
+     - over the partitions
+   * - M7
+     - 0.544
+     - 5.4
+     - everywhere
+   * - M8, M9
+     - 1.6
+     - 5.2
+     - everywhere
+
+Run T19 was built with M5 and M7 at half this density, no extra M6 over the partitions, and M8
+and M9 at an 8 um pitch. It dropped 4.45% on VDD and 5.16% on VSS. Analyses of its routed
+database with this grid rebuilt gave 1.35% and 1.66%. Run T20 is the first with this grid.
+
 Budgets
 -------
 
