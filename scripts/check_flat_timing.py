@@ -74,7 +74,7 @@ def main():
             match = LINE.match(line)
             if match:
                 figures[match.group(1)] = match.group(2)
-        if "worst setup" not in figures or "worst hold" not in figures or "Latency" not in text:
+        if "worst setup" not in figures or "worst hold" not in figures or "network latency" not in text:
             print(f"ERROR {mode} {corner}: incomplete report {report}")
             errors += 1
             continue

@@ -45,12 +45,14 @@ if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
 }
 set_propagated_clock [all_clocks]
 
+# Slacks come in the libraries' time unit (ps here), and the paths of a search come one per
+# path group unless they are sorted by slack.
 proc path_line {label paths} {
   if {![llength $paths]} {
     return "$label none"
   }
   set path [lindex $paths 0]
-  return [format "%s %.1f %s -> %s" $label [expr {[get_property $path slack] * 1e12}] \
+  return [format "%s %.1f %s -> %s" $label [expr {[get_property $path slack] * [sta::unit_scale time] * 1e12}] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
@@ -58,12 +60,12 @@ set report [open $::env(FLAT_REPORT) w]
 puts $report "mode $mode corner $corner"
 
 # worst slack over everything, then per clock
-puts $report [path_line "worst setup" [find_timing_paths -path_delay max -group_path_count 1]]
-puts $report [path_line "worst hold" [find_timing_paths -path_delay min -group_path_count 1]]
+puts $report [path_line "worst setup" [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]]
+puts $report [path_line "worst hold" [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack]]
 foreach clock [all_clocks] {
   set name [get_full_name $clock]
-  puts $report [path_line "setup $name" [find_timing_paths -path_delay max -to $clock -group_path_count 1]]
-  puts $report [path_line "hold $name" [find_timing_paths -path_delay min -to $clock -group_path_count 1]]
+  puts $report [path_line "setup $name" [find_timing_paths -path_delay max -to $clock -group_path_count 1 -sort_by_slack]]
+  puts $report [path_line "hold $name" [find_timing_paths -path_delay min -to $clock -group_path_count 1 -sort_by_slack]]
 }
 
 # paths across each partition's edge, into it and out of it
@@ -72,9 +74,9 @@ foreach partition $partitions {
   foreach {direction filter} {into "direction == input" out_of "direction == output"} {
     set pins [get_pins -of_objects $partition -filter $filter]
     puts $report [path_line "setup $direction $instance" \
-      [find_timing_paths -path_delay max -through $pins -group_path_count 1]]
+      [find_timing_paths -path_delay max -through $pins -group_path_count 1 -sort_by_slack]]
     puts $report [path_line "hold $direction $instance" \
-      [find_timing_paths -path_delay min -through $pins -group_path_count 1]]
+      [find_timing_paths -path_delay min -through $pins -group_path_count 1 -sort_by_slack]]
   }
 }
 close $report
