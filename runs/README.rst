@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11 and P13 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T19 and T19r are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -444,12 +444,23 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11 and P13 
      - t18-top-macro-pin-spacing
    * - T19
      - tubeworm_mma
-     - detailed route, stopped in the second pass (10,605 violations after the first); 0.96 um between the stacked memory rows, on P13's views
-     - +0.64 (global route)
+     - routed with no violation after 7 passes (0.96 um between the stacked memory rows, on P13's views), finished and signed off before the repair stage: SIGNOFF FAIL, 24 checks passed
+     - +24.9 (sign-off)
      - 0
-     - met with the 10 ps margin (global route, after repair)
+     - -4.5 at SS, -0.2 at FF (sign-off)
      - 0
-     - 10,605 after the first pass
+     - 0 (DRC deck, 139 windows)
      - 21,991
-     - 
-     - t18-top-macro-pin-spacing
+     - 3,714.4
+     - t19-top-route, t19-top-ir-drop
+   * - T19r
+     - tubeworm_mma
+     - T19 after the repair stage (104 resized, 73 buffers, 147 hold buffers, every signal net routed again with no violation), finished and signed off: SIGNOFF OPEN, 25 checks passed, open ir, slack, clocks, electrical
+     - +10.9 (sign-off)
+     - 0
+     - -19.5 at FF, 3 endpoints (sign-off)
+     - 0
+     - 0 (DRC deck, 139 windows)
+     - 22,211
+     - 3,733.8
+     - t19-top-route

@@ -9,40 +9,43 @@ release: sixteen `fakeram_256x64` macros form the shared memory, and each partit
 `fakeregfile_64x64` register banks. The partition `mma_partition` is hardened once and placed
 four times under the top `tubeworm_mma`.
 
-![Placed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_placed.png)
+![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
 The design is not signed off. The partition is signed off: its sign-off run on run P13 ends `SIGNOFF
-PASS`, and its floorplan and scan shift checks pass on the same database. The top meets setup
-and hold at global route with no overflow (run T19), but has no routed database yet. Its
-router stalled on the abutted rows of memory macros in run T18, and the floorplan now leaves a
-gap between them (run T19, stopped in its second routing pass). The table gives each target against the latest measured figure and the run
-that produced it; `runs/` has the rest.
+PASS`, and its floorplan and scan shift checks pass on the same database. The top is routed
+with no violation and has a GDS (run T19r, run T19 after the repair on the routed database).
+Its sign-off run ends `SIGNOFF OPEN` with 25 checks passed and four open: static drop (4.45%
+and 5.16% against its 2% share), slew at fourteen pass-through receiver inputs, hold at three
+SRAM write-data pins, and clock-pin slew at three pins. Its own floorplan, scan shift and
+pass-through checks pass. The grid has since been made denser for the drop, and run T20 will be
+the first built with it. The table gives each target against the latest measured figure and
+the run that produced it; `runs/` has the rest.
 
 ![Routed partition: the four register banks in two face-to-face pairs on the west side with the collector between them, the lanes and tiles filling the rest, and the operand input and result output by the pins on the east edge](doc/images/mma_partition_routed.png)
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +0.15 ps at global route after repair (estimate) | P13 sign-off, T18 |
-| fclk 1.0 GHz, pclk 100 MHz | top only: both met at global route after repair (the worst of all clocks is the gclk figure above) | T18 |
-| hold 10 ps at FF | partition +8.1 ps at sign-off; top at the flow's 10 ps margin at global route after repair (estimate) | P13 sign-off, T18 |
-| port budgets (560, 500, 500 and 4,000 ps) | partition's own budgets met at sign-off; the top's not judged yet | P13 sign-off |
-| modes `func` and `shift` | partition: both met at SS, TT and FF | P13 sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +10.9 ps at sign-off | P13 sign-off, T19r sign-off |
+| fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T19r sign-off |
+| hold 10 ps at FF | partition +8.1 ps at sign-off; top -19.5 ps at three SRAM write-data pins, met elsewhere | P13 sign-off, T19r sign-off |
+| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T19r sign-off |
+| modes `func` and `shift` | partition: both met at SS, TT and FF; top: both met but for the hold misses above at FF | P13 sign-off, T19r sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
 | broadcast latency at most 4 gclk cycles | 4 cycles for every bank and partition (104 fragments) | probe testbench, `make check-latency` |
-| pass-through: exactly two fclk stages | two on all 257 bits of the top's netlist after global route | `scripts/check_pass_through.py`, T19 |
+| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T19r |
 | partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing (53.3% placed), 1.08:1, nothing above M5 | P4 and P13 sign-off |
-| top routes to M7, M8 and M9 power | grid to M9; global route on M2 to M7 with no overflow, 542,248 um; detailed route stalled at 10 violations, 8 of them at the abutted memory rows | T18 |
+| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 487,196 um before the repair stage | T19 |
 | channels between partitions at most 12 um | spine arms 11.976 um | T17 |
 | outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | T11 to T17 |
-| SLVT at most 28% | partition 0.5% (166 of 32,977 cells); top 0.8% (177 of 21,991) after global route | P13, T19 |
-| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top not measured | P13 sign-off |
-| cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 18,141 top placed with its 20 macros | P13, T11 |
+| SLVT at most 28% | partition 0.5% (166 of 32,977 cells); top 0.9% (202 of 22,211) | P13, T19r |
+| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 4.45% and 5.16% against its 2%, sums 5.06% and 5.75% (grid made denser since, see the plan) | P13 sign-off, T19r sign-off |
+| cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,211 top routed (16,870 at synthesis) with its 20 macros | P13, T19r |
 | no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
-| DRC and LVS | partition clean (no class beyond the stock block's markers) | P13 sign-off |
-| slew, capacitance and fanout | partition met at every corner (157 pins over 320 ps before the repair on the routed database, run P4) | P13 sign-off |
+| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T19r sign-off |
+| slew, capacitance and fanout | partition met at every corner; top 14 pass-through receiver inputs over 320 ps at SS (worst 475.6 ps) | P13 sign-off, T19r sign-off |
 
 Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
-from run T19's database after global route and the partition's from run P13's final one.
+from run T19r's final database and the partition's from run P13's final one.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
