@@ -126,6 +126,10 @@ as the worst, although the paths come one per path group. The report check also 
 word that OpenSTA does not print, so no complete report could pass. All three are mended, and
 the results above come from the mended script.
 
+The final netlists hold 2,385 hold buffers at the top (all BUFx2 in RVT, named ``hold*``) and
+932 in the partition (run P13). The plan expected the early SRAM clock to keep the top's count
+low. Which paths these buffers sit on was not analysed.
+
 Causes of the open items
 ------------------------
 
