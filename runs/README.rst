@@ -464,3 +464,14 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T1
      - 22,211
      - 3,733.8
      - t19-top-route
+   * - T20
+     - tubeworm_mma
+     - placement, with the denser grid (M5 and M6 over the partitions at 2.7 um, M7 at 5.4 um, M8 and M9 at 5.2 um); the placed floorplan check passes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18,434
+     - 
+     - t19-top-ir-drop
