@@ -466,10 +466,10 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T1
      - t19-top-route
    * - T20
      - tubeworm_mma
-     - placement, with the denser grid (M5 and M6 over the partitions at 2.7 um, M7 at 5.4 um, M8 and M9 at 5.2 um); the placed floorplan check passes
-     - 
-     - 
-     - 
+     - clock tree, with the denser grid (M5 and M6 over the partitions at 2.7 um, M7 at 5.4 um, M8 and M9 at 5.2 um); the placed floorplan check passes; 730 hold buffers at the clock tree
+     - +0.84 (clock tree)
+     - 0
+     - 9.74 (clock tree, after repair)
      - 
      - 
      - 18,434
