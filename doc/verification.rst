@@ -142,7 +142,11 @@ simulation, the broadcast-latency probe and the withdrawn-macro search on every 
      - times the whole block in OpenSTA from both levels' final netlists and each partition
        copy's own extracted parasitics, in both modes at SS and FF, and reports the worst
        slack, the paths across each partition's edge and the clock latency and skew over
-       every register
+       every register. OpenSTA passes no clock through an ICG whose SE is held at 1, so in
+       shift mode the value 1 goes on the scan flops' SE pins instead of ``scan_en``; with it on
+       the port, every register behind a clock gate was untimed and no path left a partition.
+       A partition edge without a path fails the check. The scan flops' unconditional D checks
+       stay timed in shift mode, which adds paths and removes none
      - the constraints with 400 ps more setup uncertainty on gclk
    * - ``scripts/check_ir_sum.py``
      - adds the static IR drop of the top and the partition per rail, from their sign-off

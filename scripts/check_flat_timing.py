@@ -87,9 +87,18 @@ def main():
             ok = float(value) >= 0.0
             misses += not ok
             print(f"{'PASS' if ok else 'FAIL'} {mode} {corner} {name} {value} ps")
-        for name, value in sorted(figures.items()):
-            if name.startswith(("setup into", "setup out_of", "hold into", "hold out_of")):
-                print(f"     {mode} {corner} {name} {value} ps")
+        # every partition has paths both ways in both modes (its chains end at top ports)
+        crossings = [name for name in figures if name.startswith(("setup into", "setup out_of", "hold into", "hold out_of"))]
+        if len(crossings) != 16:
+            print(f"ERROR {mode} {corner}: {len(crossings)} partition edge searches in {report}, expected 16")
+            errors += 1
+        for name in sorted(crossings):
+            value = figures[name]
+            if value == "none":
+                print(f"ERROR {mode} {corner}: no path found for {name}")
+                errors += 1
+                continue
+            print(f"     {mode} {corner} {name} {value} ps")
     if errors:
         return 2
     return 1 if misses else 0

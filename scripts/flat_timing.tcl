@@ -40,6 +40,20 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every
+# register behind a clock gate, among them the last flop of each partition chain, was left
+# untimed. The shift value goes on the scan flops' SE pins instead, and the gates pass the clock.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables {}
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ SDFH*"] {
+    lappend scan_enables [get_pins [get_full_name $cell]/SE]
+  }
+  if {![llength $scan_enables]} {
+    error "no scan flop found"
+  }
+  set_case_analysis 1 $scan_enables
+}
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
   source $::env(FLAT_EXTRA_SDC)
 }
