@@ -310,6 +310,14 @@ along its guide. The last setup misses are repaired by swapping cells on the fai
 to SLVT cells of the same footprint, where their outputs have hold slack to give, so that no
 wire changes. The partition came through these steps with three swaps (run P13).
 
+The top gets one more step on that result, because routing every net again moves the clock
+wires too: in run T19r it took three SRAM write-data pins from -0.2 ps to -19.5 ps of hold at
+FF. Hold is repaired once more on the extracted result, with a margin of 4 ps, and only the
+nets at the new cells and the nets whose M1 and M2 wires lie under them are routed again, so
+the clock wires stay. The same step gives every pass-through crossing with more than 20 um on
+M2 to M5 a global route on M6 and M7 alone and routes it again, since the router had taken
+most of them round the north-west partition or along the die edge on the lower layers.
+
 Clocks and scan
 ---------------
 

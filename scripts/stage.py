@@ -28,10 +28,13 @@ STAGES = [
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl"]),
     ("route", "5_", []),
     ("eco", "5_4_", ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_swap.tcl"]),
+    ("post_route", "5_5_", ["flow/LEVEL/post_route/repair.tcl"]),
     ("finish", "6_", ["flow/write_views.tcl"]),
 ]
 RTL = {"mma_partition": ["rtl/common/*.sv", "rtl/partition/*.sv"],
        "tubeworm_mma": ["rtl/common/*.sv", "rtl/top/*.sv", "rtl/partition/mma_partition.sv"]}
+# a stage that a level has no script for is left out of its chain
+OPTIONAL = {"post_route"}
 TARGETS = {"synth": "synth", "floorplan": "floorplan", "place_gp": None, "place": "place",
            "cts": "cts", "grt": "grt", "route": "route", "eco": "route", "finish": "finish"}
 
@@ -45,6 +48,8 @@ def digest(level, upto, extra):
         patterns = [item for pattern in patterns for item in (RTL[level] if pattern == "RTL" else [pattern])]
         files = sorted({path for pattern in patterns
                         for path in ROOT.glob(pattern.replace("LEVEL", level)) if path.is_file()})
+        if name in OPTIONAL and not files:
+            continue
         for path in files:
             running.update(str(path.relative_to(ROOT)).encode())
             running.update(path.read_bytes())
@@ -81,8 +86,9 @@ def main():
     # first changed stage on they are dated back, since ORFS does not depend on every input
     now = time.time()
     changed = False
+    prefixes = dict((name, prefix) for name, prefix, _ in STAGES)
     for index, (name, value) in enumerate(digests):
-        prefix = STAGES[index][1]
+        prefix = prefixes[name]
         outputs = sorted(results.glob(prefix + "*")) if results.exists() else []
         changed = changed or record.get(name) != value or not outputs
         stamp = 0 if changed else now + index
@@ -119,6 +125,18 @@ def main():
                 if status != 0 or not output.exists():
                     print(f"stage: {script} did not write {output.name}", flush=True)
                     return status or 1
+
+    # a level's own repair after that, from the repair stage's result
+    if "post_route" in names:
+        post_digest = digests[names.index("post_route")][1]
+        output = results / "5_5_post_route.odb"
+        if record.get("post_route") != post_digest or not output.exists():
+            output.unlink(missing_ok=True)
+            script = ROOT / "flow" / args.level / "post_route" / "repair.tcl"
+            status = run(command + [f"RUN_SCRIPT={script}", "RUN_LOG_NAME_STEM=5_5_post_route", "run"])
+            if status != 0 or not output.exists():
+                print(f"stage: {script.relative_to(ROOT)} did not write {output.name}", flush=True)
+                return status or 1
 
     status = run(command + [make_target])
     if status != 0:

@@ -1,0 +1,243 @@
+# Repairs after the repair stage, with local rerouting only. The repair stage routes every
+# signal net again, clock nets included, and in run T19r that moved three SRAM write-data pins
+# from -0.2 ps to -19.5 ps of hold at FF. Here the clock wires stay as they are: only the nets
+# on new or moved cells, the nets whose M1 and M2 wires lie under those cells, and the
+# pass-through crossings that the router took down to M2 to M5 are routed again. Reads
+# 5_4_swap.odb and writes 5_route.odb, so that a rerun starts from the same database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_swap.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
+
+# 5_4_swap_extract.spef is the extraction of the repair stage's routing; the swaps after it
+# change no wire
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_swap_extract.spef
+}
+set_propagated_clock [all_clocks]
+
+proc worst_slacks {} {
+  return [format "setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+utl::info FLW 991 "before: [worst_slacks]"
+
+# The flow's timing of run T19r read the sign-off hold slack to 0.1 ps, so a small margin
+# is enough here (times in ps). Every endpoint under it costs rerouted nets.
+set hold_margin 4
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# only new and resized cells may move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+    continue
+  }
+  if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets on new, moved or resized cells, and the boxes of those cells
+set touched [dict create]
+set boxes {}
+set margin [expr {[$block getDbUnitsPerMicron] / 5}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+utl::info FLW 992 "[dict size $touched] nets on [llength $boxes] new, moved or resized cells"
+
+global_route -end_incremental
+
+proc overlaps {box x0 y0 x1 y1} {
+  lassign $box bx0 by0 bx1 by1
+  return [expr {$x1 >= $bx0 && $x0 <= $bx1 && $y1 >= $by0 && $y0 <= $by1}]
+}
+
+# The router keeps the wires of nets that it was not asked to route, and in runs P8 and P9
+# new cells under such wires left spacing violations that no iteration removed. Nets with
+# M1 or M2 wires over a new cell are routed again too. Their pins bound the search, widened
+# by 20 um for detours.
+set neighbours [dict create]
+if {[llength $boxes]} {
+  set reach [expr {20 * [$block getDbUnitsPerMicron]}]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} ||
+        [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set nx0 1e12
+    set ny0 1e12
+    set nx1 -1e12
+    set ny1 -1e12
+    foreach box [concat [lmap iterm [$net getITerms] { [$iterm getInst] getBBox }] \
+                   [lmap bterm [$net getBTerms] { $bterm getBBox }]] {
+      set nx0 [expr {min($nx0, [$box xMin] - $reach)}]
+      set ny0 [expr {min($ny0, [$box yMin] - $reach)}]
+      set nx1 [expr {max($nx1, [$box xMax] + $reach)}]
+      set ny1 [expr {max($ny1, [$box yMax] + $reach)}]
+    }
+    set near {}
+    foreach box $boxes {
+      if {[overlaps $box $nx0 $ny0 $nx1 $ny1]} {
+        lappend near $box
+      }
+    }
+    if {![llength $near]} {
+      continue
+    }
+    set iterator [odb::dbWirePathItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set layer [[[$shape getTechVia] getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} {
+          continue
+        }
+        foreach box $near {
+          if {[overlaps $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+            set hit 1
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      dict set neighbours [$net getName] $net
+    }
+  }
+}
+
+# Pass-through crossings: the router took 14 of them in run T19r round P0 on M2 and M4, or
+# along the die edge, and their receivers saw up to 475 ps of slew against 320. In run T20,
+# before the repair stage, one output crossing also missed its budget by 31 ps. Those with
+# more than 20 um on M2 to M5 get a global route on M6 and M7 alone, as the plan has it.
+proc wire_length {net layers} {
+  set length 0
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] in $layers} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# inputs end at their receiving buffers, outputs are the port nets from the buffers beside
+# the stage 2 fence
+set crossing_nets {}
+foreach inst [$block getInsts] {
+  if {[string match tfb_receiver_* [$inst getName]]} {
+    lappend crossing_nets [[$inst findITerm A] getNet]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match tfb_out_* [$bterm getName]]} {
+    lappend crossing_nets [$bterm getNet]
+  }
+}
+if {[llength $crossing_nets] != 2 * 257} {
+  utl::error FLW 996 "[llength $crossing_nets] pass-through crossings found, expected [expr {2 * 257}]"
+}
+set crossings [dict create]
+foreach net $crossing_nets {
+  set low [wire_length $net {M2 M3 M4 M5}]
+  if {$low > 20} {
+    dict set crossings [$net getName] $net
+    utl::info FLW 995 [format "%s: %.1f um on M2 to M5, routed again on M6 and M7" [$net getName] $low]
+  }
+}
+if {[dict size $crossings]} {
+  foreach net [dict values $crossings] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set_routing_layers -signal M6-M7
+  set_nets_to_route [dict keys $crossings]
+  global_route
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach net [dict values $crossings] {
+    dict set touched [$net getName] $net
+  }
+}
+
+if {[dict size $touched]} {
+  set clock_nets 0
+  set unguided 0
+  foreach net [concat [dict values $touched] [dict values $neighbours]] {
+    if {[$net getSigType] eq "CLOCK"} {
+      incr clock_nets
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 993 "[dict size $neighbours] nets with M1 or M2 wires under those cells;\
+    [expr {[dict size $touched] + [dict size $neighbours]}] nets routed again, $clock_nets of them clock nets"
+
+  # the router may rip up any net where it meets a violation, so every net needs its guide
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided} {
+    utl::error FLW 994 "$unguided connected nets have no guide to be routed along"
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_post_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_db $::env(RESULTS_DIR)/5_5_post_route.odb
