@@ -175,19 +175,23 @@ def forward_through_buffers(net):
 
 
 def output_port(net):
-    """The output port that a net reaches, through buffers only."""
-    seen = 0
-    while net is not None and seen < 32:
+    """The output port that a net reaches, through buffers only. Every buffer branch is
+    searched, since a hold buffer on a chain's last flop can sit beside the port's buffer."""
+    front = [net] if net is not None else []
+    seen = set()
+    while front and len(seen) < 256:
+        net = front.pop(0)
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
         for bterm in net.getBTerms():
             if bterm.getIoType() == "OUTPUT":
                 return bterm.getName()
-        nxt = None
         for iterm in loads_of(net):
             if is_buffer(iterm.getInst()):
-                nxt = iterm.getInst().findITerm("Y").getNet()
-                break
-        net = nxt
-        seen += 1
+                output = iterm.getInst().findITerm("Y").getNet()
+                if output is not None:
+                    front.append(output)
     return None
 
 
