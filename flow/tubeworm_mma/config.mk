@@ -59,6 +59,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export FASTROUTE_TCL = $(LEVEL_DIR)/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/crossings.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/pins.tcl
 
 # place; scan chains and the pass-through's port buffers are set once the cells have a place

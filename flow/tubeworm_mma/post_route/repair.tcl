@@ -232,7 +232,41 @@ if {[dict size $touched]} {
   if {$unguided} {
     utl::error FLW 994 "$unguided connected nets have no guide to be routed along"
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_post_route_drc.rpt -or_seed 1 -droute_end_iter 64 -verbose 1
+
+  # With the other wires in place, the router can find no access point on a pin whose own net
+  # was not touched (DRT-1231, on a D pin in a bank channel in run T20). Such a net loses its
+  # wire too and the routing starts again; the pins are read from this session's log.
+  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+  set blocked {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_5_post_route_drc.rpt -or_seed 1 \
+                   -droute_end_iter 64 -verbose 1} message]} {
+      break
+    }
+    if {![string match *DRT-1231* $message] || $attempt == 6} {
+      error $message
+    }
+    set file [open $log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+    close $file
+    set freed 0
+    foreach {line pin} $pins {
+      if {$pin in $blocked} {
+        continue
+      }
+      lappend blocked $pin
+      regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+      set net [[[$block findInst $inst_name] findITerm $term] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+      }
+    }
+    if {!$freed} {
+      error "DRT-1231 on pins whose nets are already unrouted: $blocked"
+    }
+    utl::warn FLW 997 "routing attempt $attempt stopped on a pin without access point; $freed more nets routed again"
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,27 @@
+# The plan runs the pass-through on M6 over the north partitions. With every layer open, the
+# router took most crossings round P0 on M2 to M5 or along the die edge (203 of the 257 input
+# crossings had more than 20 um there in run T19r), and in run T20 41 receivers saw up to
+# 568 ps of slew against 320. After the flow's global route the crossings are routed again
+# here on M6 and M7 alone; the other nets keep their guides. Detailed routing and the repair
+# stage's reroute then follow these guides.
+set block [ord::get_db_block]
+set crossings {}
+foreach inst [$block getInsts] {
+  if {[string match tfb_receiver_* [$inst getName]]} {
+    lappend crossings [[[$inst findITerm A] getNet] getName]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[string match tfb_out_* [$bterm getName]]} {
+    lappend crossings [[$bterm getNet] getName]
+  }
+}
+if {[llength $crossings] != 2 * 257} {
+  utl::error FLW 961 "[llength $crossings] pass-through crossings found, expected [expr {2 * 257}]"
+}
+
+set_routing_layers -signal M6-M7
+set_nets_to_route $crossings
+global_route
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+write_guides $::env(RESULTS_DIR)/route.guide
