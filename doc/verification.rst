@@ -142,7 +142,10 @@ simulation, the broadcast-latency probe and the withdrawn-macro search on every 
      - times the whole block in OpenSTA from both levels' final netlists and each partition
        copy's own extracted parasitics, in both modes at SS and FF, and reports the worst
        slack, the paths across each partition's edge and the clock latency and skew over
-       every register. OpenSTA passes no clock through an ICG whose SE is held at 1, so in
+       every register. The constraints are those that the top's sign-off run resolved
+       (``effective.sdc``), so that the port budgets count from the same register as there;
+       resolved in the flat session, the mean arrival took in the partitions' registers and
+       the macros and two port paths missed hold by up to 6 ps on run T20. OpenSTA passes no clock through an ICG whose SE is held at 1, so in
        shift mode the value 1 goes on the scan flops' SE pins instead of ``scan_en``; with it on
        the port, every register behind a clock gate was untimed and no path left a partition.
        A partition edge without a path fails the check. The scan flops' unconditional D checks

@@ -32,10 +32,19 @@ foreach partition $partitions {
   read_spef -path [get_full_name $partition] $partition_out/parasitics/$corner.spef
 }
 
-# constraints of the top; the register banks have a typical view only, derated as at the
-# partition's own level
-set ::clock_tree_built 1
-source constraints/tubeworm_mma.$mode.sdc
+# Constraints of the top as its sign-off run resolved them. The port budgets count from the
+# register nearest the mean clock arrival, and in a flat session that mean would take in the
+# partitions' registers and the macros as well; on run T20 that moved the input delays far
+# enough for two port paths to miss hold by up to 6 ps. The file is in ns.
+set resolved $top_out/timing/$mode/$corner/effective.sdc
+if {![file exists $resolved]} {
+  error "no resolved constraints in $resolved"
+}
+set_cmd_units -time ns
+source $resolved
+set_cmd_units -time ps
+
+# the register banks have a typical view only, derated as at the partition's own level
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
