@@ -92,8 +92,8 @@ Power
 The grid is fed from the chip's M9 at points on a 40 um lattice for each supply (the list is
 in ``flow/tubeworm_mma/power_sources.toml``). The block's static drop is budgeted at 2.0% for
 the top's grid and 1.0% inside a partition. The partition's sign-off run (P13) measured 0.62%
-on VDD and 0.58% on VSS. The top's first routed run (T19) measured 4.45% and 5.16%, and its
-grid has been made denser since (see the plan's power section).
+on VDD and 0.58% on VSS, and the top's (T20) 1.35% and 1.66%, so a partition copy sees at most
+1.97% and 2.24% of the 3% limit.
 
 Scan
 ----

@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T19 and T19r are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T19, T19r and T20 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -466,12 +466,23 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T1
      - t19-top-route
    * - T20
      - tubeworm_mma
-     - clock tree, with the denser grid (M5 and M6 over the partitions at 2.7 um, M7 at 5.4 um, M8 and M9 at 5.2 um); the placed floorplan check passes; 730 hold buffers at the clock tree
-     - +0.84 (clock tree)
+     - denser grid (M5 and M6 over the partitions at 2.7 um, M7 at 5.4 um, M8 and M9 at 5.2 um); routed with no violation after 7 passes in 1 h 47 min, repair stage (116 resized, 94 buffers, 94 hold buffers, every signal net routed again with no violation in 1 h 36 min), finished and signed off: SIGNOFF OPEN, 27 checks passed, open clocks and electrical
+     - +33.6 (sign-off)
      - 0
-     - 9.74 (clock tree, after repair)
+     - +1.1 at FF (sign-off)
+     - 0
+     - 0 (DRC deck)
+     - 22,049
+     - 3,715.9
+     - t19-top-ir-drop, t20-top-post-route
+   * - T20p
+     - tubeworm_mma
+     - T20's post-route stage on a copy: 1 hold buffer, 435 crossings and 6 other nets to route again; the first routing attempt stopped on DRT-1231, the second ended its first pass with 16,619 violations on M5 to M7 and was stopped
      - 
      - 
-     - 18,434
      - 
-     - t19-top-ir-drop
+     - 
+     - 16,619 (router, first pass)
+     - 
+     - 
+     - t20-top-post-route

@@ -74,3 +74,23 @@ cost is routing tracks: about 14% of M5 in the core, 20% of M7 and 31% of M6 ove
 partitions, where the pass-through needs about 17 um of M6 tracks in the north band. Run T20
 is the first to be built with this grid. Its global route will show whether the tracks
 suffice, and its sign-off run gives the drop.
+
+Result
+------
+
+Run T20 was built with this grid from the floorplan on. Global route ended with no overflow
+(M6 26.3% used, M7 6.2%), and detailed routing reached no violation after seven passes in
+1 h 47 min with 13 threads, 497,598 um, against T19's 2 h 11 min. The drop of the router's
+database, taken with ``signoff run --only ir`` in a configuration that points at it, is the
+same as the scratch analysis gave:
+
+.. code-block:: text
+
+    PASS  ir           2 of 2 items passed, 397 s
+    drop/VDD pass 1.3523 % (at most 2), 9.47 mV at u_part0 (53.172, 157.536)
+    drop/VSS pass 1.6619 % (at most 2), 11.6 mV at u_part2 (52.98, 50.521)
+
+With the partition's 0.62% and 0.58% (run P13) the sums are 1.97% and 2.24%, within 3%.
+T20's sign-off run after the repair stage gave the same drop. The pass-through fared worse
+than in T19r: 41 receiver inputs were over 320 ps of slew at SS, against 14, which
+``runs/t20-top-post-route.rst`` takes up.

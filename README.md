@@ -13,39 +13,39 @@ four times under the top `tubeworm_mma`.
 
 The design is not signed off. The partition is signed off: its sign-off run on run P13 ends `SIGNOFF
 PASS`, and its floorplan and scan shift checks pass on the same database. The top is routed
-with no violation and has a GDS (run T19r, run T19 after the repair on the routed database).
-Its sign-off run ends `SIGNOFF OPEN` with 25 checks passed and four open: static drop (4.45%
-and 5.16% against its 2% share), slew at fourteen pass-through receiver inputs, hold at three
-SRAM write-data pins, and clock-pin slew at three pins. Its own floorplan, scan shift and
-pass-through checks pass. The grid has since been made denser for the drop, and run T20 will be
-the first built with it. The table gives each target against the latest measured figure and
-the run that produced it; `runs/` has the rest.
+with no violation and has a GDS (run T20, with the denser grid and the repair on the routed
+database). Its sign-off run ends `SIGNOFF OPEN` with two checks open: slew at 41 pass-through
+receiver inputs, whose crossings the router took onto M2 to M5, and clock-pin slew at TT at six
+drain register pins. Setup, hold, every port budget, the static drop, DRC and LVS pass. Its own
+floorplan, scan shift, pass-through and flat timing checks pass. From run T21 on, the
+crossings are routed on M6 and M7 at global route. The table gives each target against the
+latest measured figure and the run that produced it; `runs/` has the rest.
 
 ![Routed partition: the four register banks in two face-to-face pairs on the west side with the collector between them, the lanes and tiles filling the rest, and the operand input and result output by the pins on the east edge](doc/images/mma_partition_routed.png)
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +10.9 ps at sign-off | P13 sign-off, T19r sign-off |
-| fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T19r sign-off |
-| hold 10 ps at FF | partition +8.1 ps at sign-off; top -19.5 ps at three SRAM write-data pins, met elsewhere | P13 sign-off, T19r sign-off |
-| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T19r sign-off |
-| modes `func` and `shift` | partition: both met at SS, TT and FF; top: both met but for the hold misses above at FF | P13 sign-off, T19r sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off | P13 sign-off, T20 sign-off |
+| fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T20 sign-off |
+| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off | P13 sign-off, T20 sign-off |
+| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T20 sign-off |
+| modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P13 sign-off, T20 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
 | broadcast latency at most 4 gclk cycles | 4 cycles for every bank and partition (104 fragments) | probe testbench, `make check-latency` |
-| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T19r |
+| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T20 |
 | partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing (53.3% placed), 1.08:1, nothing above M5 | P4 and P13 sign-off |
-| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 487,196 um before the repair stage | T19 |
+| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 497,770 um after the repair stage | T20 |
 | channels between partitions at most 12 um | spine arms 11.976 um | T17 |
 | outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | T11 to T17 |
-| SLVT at most 28% | partition 0.5% (166 of 32,977 cells); top 0.9% (202 of 22,211) | P13, T19r |
-| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 4.45% and 5.16% against its 2%, sums 5.06% and 5.75% (grid made denser since, see the plan) | P13 sign-off, T19r sign-off |
-| cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,211 top routed (16,870 at synthesis) with its 20 macros | P13, T19r |
+| SLVT at most 28% | partition 0.5% (166 of 32,977 cells); top 1.0% (221 of 22,049) | P13, T20 |
+| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 1.35% and 1.66% against its 2%; sums 1.97% and 2.24% | P13 sign-off, T20 sign-off |
+| cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,049 top routed (16,870 at synthesis) besides its 20 macros | P13, T20 |
 | no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
-| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T19r sign-off |
-| slew, capacitance and fanout | partition met at every corner; top 14 pass-through receiver inputs over 320 ps at SS (worst 475.6 ps) | P13 sign-off, T19r sign-off |
+| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T20 sign-off |
+| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps), 31 at TT and FF; clock-pin slew at TT 80.8 ps against 60 at 6 pins | P13 sign-off, T20 sign-off |
 
 Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
-from run T19r's final database and the partition's from run P13's final one.
+from run T20's final database and the partition's from run P13's final one.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
