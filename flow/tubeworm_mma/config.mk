@@ -74,5 +74,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
 # and read 134 ps at global route, against its placement estimate, which left 821 hold misses
 export CTS_BUF_DISTANCE = 40
 
+# In run T20 drain leaf nets reached sinks 55 um from their BUFx24, and six register clock pins
+# read up to 80.8 ps of slew at TT against 60. Leaf clusters are kept to 20 um across.
+export CTS_CLUSTER_DIAMETER = 20
+
 # final report: M8 and M9 carry the grid but have no resistance in the platform
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
