@@ -36,6 +36,16 @@ export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_TYP_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 export HOLD_SLACK_MARGIN ?= 10
 
+# Repair margins. The routed database is repaired at 20% of slew and capacitance (flow/eco.tcl),
+# and in run P16 that repair still found 11 scan enable pins at up to 327 ps against 320, which
+# the stages before had repaired without margin on estimated wires. Every cell that the routed
+# repair changes costs rerouting, so the earlier stages keep a wider margin, and the routed
+# repair takes hold only below a smaller one (the flow's hold margin is 10 ps above the 10 ps
+# hold uncertainty; flat timing reads a block's hold a few ps worse than its own run).
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 25
+export ECO_HOLD_MARGIN = 6
+
 # floorplan and place
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
