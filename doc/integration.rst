@@ -174,10 +174,32 @@ The budgets hold for the port environment given in the section What the chip pro
 Clock insertion delay
 ---------------------
 
-This section gives the delay from each clock port (``gclk``, ``fclk`` and ``pclk``) to the
-block's registers at SS and FF.
+The insertion delay is the mean clock arrival at the block's port registers, counted from the
+clock port in the functional mode. The figures are those of the sign-off run on run T26, the
+routed top before its repair stage, which is not signed off.
 
-.. insertion delay table: filled from the sign-off run
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - SS (ps)
+     - FF (ps)
+   * - ``gclk``
+     - 654
+     - 510
+     - 316
+   * - ``fclk``
+     - 514
+     - 192
+     - 119
+   * - ``pclk``
+     - 74
+     - 149
+     - 89
+
+The spread of the gclk port registers about that mean was 68.1 ps at SS on run T26, against
+the 62.5 ps that sign-off allows. The cause and its fix are in the run's record.
 
 Pass-through
 ------------

@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T19, T19r and T20 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, T19, T19r, T20 and T26 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -541,6 +541,17 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T1
      - 
      - 
      - p4-partition-detailed-route
+   * - P16
+     - mma_partition
+     - P15's routing with P14's repair stage (every signal net routed again: 12,877 to 0 in 6 passes, 1 h 47 min at 8 threads), swaps, GDS and views; sign-off run ends SIGNOFF PASS with every figure as P13's
+     - +7.6
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 32,977
+     - 4,361.2
+     - p4-partition-detailed-route
    * - T24
      - tubeworm_mma
      - on P15's clock-tree views: register clock leaves split onto BUFx4 among their sinks, clock-pin slew at TT after the tree and after global route, output crossings driven from inside the stage 2 fence and all 514 crossings on M6 and M7; global route with no overflow, 539,545 um, 10 hold buffers; register clock pins all under 60 ps at TT; detailed route 13,077 violations after its first pass (T21: 29,607), stopped there
@@ -562,4 +573,15 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, T1
      - 14,249 (first pass)
      - 
      - 
+     - t24-top-clock-leaves-and-output-drivers
+   * - T26
+     - tubeworm_mma
+     - T25's global route routed at 7 threads (14,249 to 0 violations in 8 passes, 2 h 57 min), to GDS without the repair stages on P16's partition; sign-off run ends SIGNOFF FAIL: 97 pins over 320 ps at SS (no pass-through receiver), hold -5.0 ps at SS at 13 endpoints, gclk port skew 68.1 ps against 62.5, clock-pin slew at TT 37.7 ps; then the repair stage with the local route, 250 changed cells and 1,893 nets
+     - +25.6
+     - 0
+     - -5.0 (at SS)
+     - 0
+     - 0
+     - 23,685
+     - 3,869.0
      - t24-top-clock-leaves-and-output-drivers

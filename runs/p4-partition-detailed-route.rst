@@ -270,3 +270,59 @@ ripped up the others where it met violations, and could not route them again bes
 rails with double spacing. Keeping the nets with a rule out of the step's own selection is
 therefore not enough; they would have to be kept out of the router's rip-up as well. The repair stage went back to routing every signal net
 again, and P15's database was used only for the views that run T25 started on.
+
+Run P16: the full reroute again, on P15's routing
+-------------------------------------------------
+
+P16 is P15's database with the repair stage of P14 (every signal net routed again), run at
+8 threads beside the top's detailed route (run T26). Its repair found the same cells as
+P15's:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 11 slew violations.
+    [INFO RSZ-0038] Inserted 10 buffers in 10 nets.
+    [INFO RSZ-0046] Found 58 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 48 hold buffers.
+    [INFO FLW-0971] 115 nets on new, moved or resized cells
+    [INFO FLW-0972] wires of 32973 nets destroyed, 0 connected nets without a guide
+
+The 11 slew violations were scan enable pins at up to 327 ps against the 320 ps limit, which
+the stages before routing had repaired without margin on estimated wires. Detailed route
+left 12,877, 2,198, 1,651, 115, 16 and then 0 violations, in 1 h 47 min (P14, the same flow:
+the same counts). The repair script was replaced in the checkout while this run was in
+detailed route. OpenROAD reads its script as it goes, so after the last command of the old
+script (``write_db``, both databases written) it read on into the new file and stopped on a
+broken command. The databases were complete, and the remaining steps of the stage (the
+extraction and SLVT swaps of ``flow/eco_swap.tcl``, three cells), the finish, GDS and the
+views, each corner in a session of its own, were run by hand with the same commands
+as ``scripts/stage.py`` gives, in 20 minutes. The abstract is byte for byte P15's.
+
+The sign-off run (``signoff run signoff/mma_partition.toml -j 8``, 13.5 minutes) ends
+``SIGNOFF PASS``, and every figure matches P13's record (``record``: 15 of 15 items):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P16 sign-off
+   * - setup slack, SS
+     - +7.6 ps
+   * - hold slack, FF
+     - +8.1 ps
+   * - cells
+     - 32,977
+   * - utilization
+     - 57.2%
+   * - static drop, VDD
+     - 0.62%
+   * - DRC
+     - 0, besides the kit's 10,766 stock markers
+   * - mutants
+     - 96.7%
+
+A routed repair that changes 59 cells still costs a full detailed route. The repair stage
+now routes only the nets at the changed cells with the tree's spacing rule taken off, and
+falls back to the full reroute after eight passes, and the stages before routing repair slew
+and capacitance at 25% so that the routed repair at 20% should find nothing. Neither has yet
+run on the partition.

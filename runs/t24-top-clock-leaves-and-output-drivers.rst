@@ -165,3 +165,127 @@ allows a coarser split (a wider reach from the driver, or larger groups) with fe
 buffers. T25's detailed route was started at the end of the session. Its first pass took 27 minutes
 at 11 threads and left 14,249 violations (T24: 13,077, T23: 12,803), 1,461 of them on M6, 285 on
 V6 and 383 on M7. The session ended in its second pass.
+
+Run T26: T25 routed to the end
+------------------------------
+
+T26 is T25's global-route database routed at 7 threads beside the partition's run P16. The
+router converged in eight passes, where T20 took seven and T21 63:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - violations
+     - 14,249
+     - 2,321
+     - 1,777
+     - 153
+     - 22
+     - 2
+     - 2
+     - 0
+   * - minutes
+     - 46
+     - 55
+     - 33
+     - 21
+     - 8
+     - 4
+     - 
+     - 10
+
+Detailed route took 2 h 57 min in all. With the output crossings starting inside the stage 2
+fence, every crossing held to M6 and M7 no longer costs the router extra passes.
+
+The routed database was then taken to GDS without the repair stage and the post-route
+step, with P16's GDS merged (P16's abstract is the same file as P15's), and signed off
+against P16's views (``signoff run signoff/tubeworm_mma.toml -j 7``, 42 minutes). The run
+ends ``SIGNOFF FAIL``. It shows what the repair stages are left to do:
+
+.. code-block:: text
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 97 pins over; worst u_drain/g_slot[5].data_value[100]$_DFF_P_/SI 0.4129 ns (at most 0.32)
+    FAIL  slack        34 of 36 items passed
+            fail hold/func/SS: -0.004973 ns (at least 0), u_part2/res_data[26] to u_drain/g_slot[11].data_value[90]$_DFF_P_/D; 13 of 12404 endpoints miss
+    OPEN  clocks       21 of 22 items passed
+            fail port_skew/func/SS/gclk: 0.0681 ns (at most 0.0625), u_lsu/tail_wdata[20]$_DFF_P_/CLK at 0.578, mean 0.5099; 15 of 654 port registers over
+    FAIL  record       14 of 16 items passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - T20 sign-off
+     - T26 sign-off, before repair
+   * - pass-through receivers over 320 ps at SS
+     - 41, worst 567.9 ps
+     - 0
+   * - other pins over 320 ps at SS
+     - 0
+     - 97, worst 412.9 ps (none at TT or FF)
+   * - clock-pin slew at TT
+     - 80.8 ps, 6 pins over 60
+     - 37.7 ps, 0 over
+   * - gclk port skew at SS
+     - met
+     - 68.1 ps against 62.5, 15 of 654 registers
+   * - setup, SS
+     - +33.6 ps
+     - +25.6 ps
+   * - hold
+     - +1.1 ps
+     - -5.0 ps at SS, 13 endpoints
+   * - DRC, LVS, static drop
+     - pass
+     - pass (drop 1.66%)
+   * - standard-cell area
+     - 3,715.9 um2
+     - 3,869.0 um2
+   * - wire length
+     - 497,770 um
+     - 481,872 um
+
+Both checks that were open at T20 are met where they were measured: no pass-through receiver
+is over the slew limit, and every clock pin is under 60 ps at TT. The 97 slow pins are
+drain, broadcast and bank nets that the repair stage's buffering is there for. The hold
+misses are partition outputs captured by drain registers on leaf buffers, whose clock
+arrives 55 ps after the net above them at SS. The port skew is new and comes from the leaf step: 22 of the
+LSU's write data registers, which are port registers, hung on leaf buffers. The leaf step now
+leaves port registers on their nets (1,245 found on T25's placement, 657 of them on gclk),
+which takes effect from the next top build. The ``record`` check compares with T20's recorded
+area and wire length, which the new flow changes.
+
+Hold buffers at the tree
+------------------------
+
+In T25's clock-tree database, 1,655 register and gate inputs are driven by hold buffers. 481
+of them belong to registers clocked from the leaf step's buffers, and 485 to registers on the
+tree builder's gated branches (the LSU, issue and drain queue clocks). The leaf step thus
+costs about a third of the hold buffers. The count comes from a scratch OpenDB session on
+``4_cts.odb``; no run has yet tried a coarser split.
+
+The routed repair on T26
+------------------------
+
+The repair stage with the local route (``flow/eco.tcl``) was then started on T26 at 14
+threads, on P16's views:
+
+.. code-block:: text
+
+    [INFO RSZ-0034] Found 165 slew violations.
+    [INFO RSZ-0038] Inserted 94 buffers in 104 nets.
+    [INFO RSZ-0032] Inserted 54 hold buffers.
+    [INFO FLW-0971] 519 nets on 250 new, moved or resized cells
+    [INFO FLW-0972] 1374 nets with M1 or M2 wires under those cells; 1893 nets routed again
+    [INFO FLW-0998] non-default rule taken off 175 nets
+    [INFO DRT-0199]   Number of violations = 10133.

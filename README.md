@@ -11,20 +11,18 @@ four times under the top `tubeworm_mma`.
 
 ![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
-The design is not signed off. The partition is signed off: its sign-off run on run P13 ends `SIGNOFF
-PASS` (reproduced by run P14), and its floorplan and scan shift checks pass on the same
-database. The top is routed with no violation and has a GDS (run T20). Its sign-off run ends
-`SIGNOFF OPEN` with two checks open: slew at 41 pass-through receiver inputs, whose crossings
-the router took onto M2 to M5, and clock-pin slew at TT at six drain register pins. Setup,
-hold, every port budget, the static drop, DRC and LVS pass, and so do its own floorplan, scan
-shift, pass-through and flat timing checks. Since then the flow routes all 514 crossings on
-M6 and M7 at global route, drives the output crossings from inside the stage 2 fence, and
-splits wide clock leaves and clock gates among their sinks after the tree. On run T25, on
-the partition's views, every clock pin read under 60 ps at TT on the global route (worst 43.5
-ps), at the cost of 309 hold buffers there against 27 before. On run T24 the first
-detailed-route pass with all crossings on M6 and M7 left 13,077 violations, as many as with
-the input crossings alone. No top run with these changes has yet been routed to the end or
-signed off.
+The design is not signed off. The partition is signed off: its sign-off run ends `SIGNOFF
+PASS` on run P13, reproduced by runs P14 and P16, and its floorplan and scan shift checks
+pass on the same database. The top's last full sign-off run (run T20) ends `SIGNOFF OPEN`
+with two checks open: slew at 41 pass-through receiver inputs and clock-pin slew at TT at
+six drain register pins. Since then the flow holds all 514 crossings to M6 and M7, drives
+the output crossings from inside the stage 2 fence and splits wide clock leaves among their
+sinks. Run T26 routed that flow in eight passes and was signed off before its repair stage:
+no receiver is over the slew limit and every clock pin is under 60 ps at TT (worst 37.7 ps),
+but 97 other pins are over 320 ps at SS, 13 endpoints miss hold at SS by up to 5.0 ps, and
+the gclk port registers spread by 68.1 ps against 62.5. The first two are the repair stage's
+work. The third came from the leaf step, which now leaves port registers alone. No top run
+with every stage of the current flow has been signed off.
 The table gives each target against the latest measured figure and the run that produced
 it; `runs/` has the rest.
 
@@ -32,9 +30,9 @@ it; `runs/` has the rest.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off | P13 sign-off, T20 sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off (T20), +25.6 ps before its repair stage (T26) | P16 sign-off, T20 sign-off, T26 sign-off |
 | fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T20 sign-off |
-| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off | P13 sign-off, T20 sign-off |
+| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off; top before its repair stage -5.0 ps at SS (13 endpoints) | P16 sign-off, T20 sign-off, T26 sign-off |
 | port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T20 sign-off |
 | modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P13 sign-off, T20 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
@@ -49,7 +47,7 @@ it; `runs/` has the rest.
 | cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,049 top routed (16,870 at synthesis) besides its 20 macros | P13, T20 |
 | no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
 | DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T20 sign-off |
-| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps), 31 at TT and FF; clock-pin slew at TT 80.8 ps against 60 at 6 pins | P13 sign-off, T20 sign-off |
+| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps) and clock-pin slew at TT 80.8 ps at 6 pins (T20); before its repair stage no receiver over, 97 other pins over 320 ps at SS (worst 412.9 ps), none at TT or FF, clock-pin slew at TT 37.7 ps (T26) | P16 sign-off, T20 sign-off, T26 sign-off |
 
 Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
 from run T20's final database and the partition's from run P13's final one.
@@ -90,8 +88,8 @@ It runs the model's self-test, checks that the generated cases are current, runs
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
 --early` on both levels, the scan shift simulation of the placed partition, the
 broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
-ends with a line 'N passed, M failed'. A run from a clean checkout took 18 minutes (1,089 s) on
-commit `336005a`.
+ends with a line 'N passed, M failed'. A run from a clean checkout took 19 minutes (1,136 s) on
+commit `77d5717`.
 
 | Target | Result |
 |---|---|
@@ -99,7 +97,7 @@ commit `336005a`.
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | sign-off bench on both levels |
 | `make partition-place`, `make top-place` | each level through global placement |
-| `make partition-views` | the partition to GDS, with the electrical and hold repair on the routed database (`flow/eco.tcl`) and the SLVT swaps after it (`flow/eco_swap.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
+| `make partition-views` | the partition to GDS, with the electrical and hold repair on the routed database (`flow/eco.tcl`, which routes the nets at the changed cells and falls back to routing every net) and the SLVT swaps after it (`flow/eco_swap.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
 | `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers slow clock leaf ends, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a list of the files and the commit that made them; every view is read back once |
 | `make check` | everything CI runs |
