@@ -26,8 +26,11 @@ handoff`` builds both levels and writes their views into ``build/handoff/LEVEL/`
 
 Every view is read back once before the target ends: the Liberty, netlist, SPEF and SDC
 files in OpenSTA (each mode's constraints must give clocks and timed paths) and the GDS in
-KLayout (the top cell, and for the top the partition and SRAM cells, must hold shapes). A view
-that is missing, empty or unreadable fails the target.
+KLayout. The top cell and, in the top, the partition must hold shapes, and the top must place
+the partition four times and the ``fakeram_256x64`` sixteen times, and the partition its four
+``fakeregfile_64x64``. The memory cells stay empty, because the kit gives them no layout. A view that is missing, empty or unreadable
+fails the target. The target has been tried on run P16 for the partition and on run T26
+(before its repair stage) for the top.
 
 Macro placement
 ---------------

@@ -18,13 +18,13 @@ for level in ${LEVELS:-mma_partition tubeworm_mma}; do
   if [ $level = mma_partition ]; then
     work=build/partition
     make_vars=""
-    gds_cells=""
+    gds_cells="fakeregfile_64x64=4"
     level_libs="$cell_libs $platform/lib/NLDM/fakeregfile_64x64.lib"
   else
     work=build/top
     partition_results=$PWD/build/partition/results/asap7/mma_partition/base
     make_vars="PARTITION_VIEWS=$partition_results"
-    gds_cells="mma_partition fakeram_256x64"
+    gds_cells="mma_partition mma_partition=4 fakeram_256x64=16"
     level_libs="$cell_libs $platform/lib/NLDM/fakeram_256x64.lib $PWD/build/handoff/mma_partition/mma_partition_typ.lib"
   fi
   results=$work/results/asap7/$level/base

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # deliberate test bug: the hand-off read-back must fail a Liberty view cut short, constraints
-# that define no clock, and a GDS without the expected top cell. Needs the partition's views
-# in build/handoff (LEVELS=mma_partition scripts/handoff.sh).
+# that define no clock, a GDS without the expected top cell and one with a wrong macro
+# count. Needs the partition's views in build/handoff (LEVELS=mma_partition scripts/handoff.sh).
 # Run from the project root: tests/faults/handoff.sh
 set -euo pipefail
 
@@ -43,6 +43,10 @@ for case in short_lib no_clock; do
 done
 if $PYTHON_EXE scripts/handoff_gds.py $views/mma_partition.gds tubeworm_mma > $work/gds.log 2>&1; then
   echo "GDS read-back passed a missing top cell"
+  failed=1
+fi
+if $PYTHON_EXE scripts/handoff_gds.py $views/mma_partition.gds mma_partition fakeregfile_64x64=5 >> $work/gds.log 2>&1; then
+  echo "GDS read-back passed a wrong count of register banks"
   failed=1
 fi
 [ $failed = 0 ] && echo "handoff read-back: every bad case failed"
