@@ -35,21 +35,27 @@ remove_fillers
 global_route -start_incremental
 
 # slow clock edges
-# In run T20 six register clock pins read 61.7 to 80.8 ps of slew at TT against 60, 55 to
-# 71 um from the BUFx24 of their leaf net, and 3 to 9% more at SS. The flow has no TT corner,
-# so clock pins over 58 ps at SS are moved onto a buffer placed among them, and the long wire
-# then ends at one buffer input. Pins of one net within 20 um of each other share a buffer.
-set clock_slew_limit 58e-12
+# The clock leaf step meets the 60 ps limit at TT by global route, so this step takes only the
+# clock pins that the routed extraction still puts over it, timed at TT in a session of their
+# own as the earlier checks are. In run T26 a stand-in of 58 ps at SS put a buffer on a clock
+# gate that sign-off read under 60 ps at TT, and hold repair then added 292 buffers. Pins of
+# one net within 20 um of each other share a buffer.
+source $::env(LEVEL_DIR)/typical_clock.tcl
+typical_clock_slew post_route $::env(RESULTS_DIR)/5_4_swap_extract.spef
 set cluster_reach 20
 set split_cell BUFx4_ASAP7_75t_L
 set slow_clock_pins [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
-  set slew [sta::time_ui_sta [get_property $pin slew_max]]
-  if {$slew > $clock_slew_limit} {
-    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
-    utl::info FLW 981 [format "%s: clock slew %.1f ps" [get_full_name $pin] [expr {$slew * 1e12}]]
+set report [open $::env(REPORTS_DIR)/typical_clock_post_route.rpt]
+foreach line [lrange [split [string trim [read $report]] "\n"] 0 end-1] {
+  set name [lindex $line 0]
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    utl::error FLW 980 "clock pin $name of the TT report not found"
   }
+  dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  utl::info FLW 981 "$name: clock slew [lindex $line 1] ps at TT"
 }
+close $report
 
 proc pin_location {pin} {
   set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
