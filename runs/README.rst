@@ -576,7 +576,7 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - t24-top-clock-leaves-and-output-drivers
    * - T26
      - tubeworm_mma
-     - T25's global route routed at 7 threads (14,249 to 0 violations in 8 passes, 2 h 57 min), to GDS without the repair stages on P16's partition; sign-off run ends SIGNOFF FAIL: 97 pins over 320 ps at SS (no pass-through receiver), hold -5.0 ps at SS at 13 endpoints, gclk port skew 68.1 ps against 62.5, clock-pin slew at TT 37.7 ps; then the repair stage with the local route, 250 changed cells and 1,893 nets
+     - T25's global route routed at 7 threads (14,249 to 0 violations in 8 passes, 2 h 57 min), to GDS without the repair stages on P16's partition; sign-off run ends SIGNOFF FAIL: 97 pins over 320 ps at SS (no pass-through receiver), hold -5.0 ps at SS at 13 endpoints, gclk port skew 68.1 ps against 62.5, clock-pin slew at TT 37.7 ps; then the repair stage with the local route (250 changed cells, 1,893 nets, 0 violations in 7 passes, 38 min) and the post-route step (292 hold buffers, 2,232 nets, 0 violations); sign-off groups after them: every slew met, hold -2.2 ps at FF at 17 endpoints, port skew 66.2 ps
      - +25.6
      - 0
      - -5.0 (at SS)

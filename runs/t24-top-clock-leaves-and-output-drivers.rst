@@ -288,4 +288,69 @@ threads, on P16's views:
     [INFO FLW-0971] 519 nets on 250 new, moved or resized cells
     [INFO FLW-0972] 1374 nets with M1 or M2 wires under those cells; 1893 nets routed again
     [INFO FLW-0998] non-default rule taken off 175 nets
-    [INFO DRT-0199]   Number of violations = 10133.
+
+The local route converged in seven passes and 38 minutes (10,133, 956, 561, 36, 8, 8, then 0
+violations), where the full reroute of T20 had taken 1 h 36 min. Taking the tree's rule off
+removed the cause that stopped P15's local route. The SLVT swaps then found no setup path to
+mend (setup +25.3 ps, hold +1.3 ps on the extraction).
+
+The post-route step then split one more clock net. It still judges clock pins by their slew
+at SS against 58 ps, a stand-in from before the flow timed TT, and the clock gate
+``u_drain/u_out_gate/u_icg`` read 74.7 ps at SS although the sign-off run had read every
+clock pin under 60 ps at TT. The new buffer moved hold to -11.2 ps, and the step added 292
+hold buffers and routed 2,232 nets again:
+
+.. code-block:: text
+
+    [INFO FLW-0981] u_drain/u_out_gate/u_icg/CLK: clock slew 74.7 ps
+    [INFO FLW-0988] after the clock buffers: setup 25.3 ps, hold -11.2 ps
+    [INFO RSZ-0032] Inserted 292 hold buffers.
+    [INFO FLW-0993] 1646 nets with M1 or M2 wires under those cells; 2232 nets routed again, 186 of them clock nets
+
+The local route converged again (7,500, 430, 280, 32, then 0 violations, 28 minutes). The
+routed database was taken to GDS and the sign-off groups that the repairs act on were run
+(``--only slack,electrical,clocks,routing``, so the run is no sign-off):
+
+.. code-block:: text
+
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row tubeworm_mma:electrical: remove the row
+    OPEN  slack        32 of 36 items passed
+            fail hold/func/FF: -0.002244 ns (at least 0), u_drain/g_slot[5].data_value[4]$_DFF_P_/QN to u_drain/write_data[4]$_DFF_P_/D; 17 of 12404 endpoints miss
+    PASS  routing      6 of 6 items passed
+    OPEN  clocks       21 of 22 items passed
+            fail port_skew/func/SS/gclk: 0.066248 ns (at most 0.0625), u_lsu/tail_wdata[65]$_DFF_P_/CLK at 0.5844, mean 0.5182; 15 of 654 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - before the repair stages
+     - after them
+   * - pins over 320 ps at SS
+     - 97
+     - 0
+   * - setup, SS
+     - +25.6 ps
+     - +23.7 ps
+   * - hold
+     - -5.0 ps at SS, 13 endpoints
+     - -2.2 ps at FF, 17 endpoints; -0.05 ps at TT, 1
+   * - gclk port skew at SS
+     - 68.1 ps
+     - 66.2 ps
+   * - clock-pin slew at TT
+     - met
+     - met
+   * - router violations
+     - 0
+     - 0
+
+Every slew and capacitance limit is now met at every corner, so the pending row for
+``electrical`` is removed. The hold misses are between drain registers, and appeared after
+the post-route step routed 2,232 nets again around its one clock buffer. Its hold repair
+had timed the routing from before. Without that buffer hold stood at +1.3 ps in the flow's
+timing, and with the clock pins timed at TT, as the step now does, the buffer is not added. The port skew needs the leaf step's new rule, which takes
+effect at the next clock tree. DRC, LVS, the static drop, power and the bench were not rerun
+on the repaired database. The repair stages ran by hand on P16's views, so T26 is a record of
+this flow, not a ``make signoff`` result.

@@ -17,12 +17,13 @@ pass on the same database. The top's last full sign-off run (run T20) ends `SIGN
 with two checks open: slew at 41 pass-through receiver inputs and clock-pin slew at TT at
 six drain register pins. Since then the flow holds all 514 crossings to M6 and M7, drives
 the output crossings from inside the stage 2 fence and splits wide clock leaves among their
-sinks. Run T26 routed that flow in eight passes and was signed off before its repair stage:
-no receiver is over the slew limit and every clock pin is under 60 ps at TT (worst 37.7 ps),
-but 97 other pins are over 320 ps at SS, 13 endpoints miss hold at SS by up to 5.0 ps, and
-the gclk port registers spread by 68.1 ps against 62.5. The first two are the repair stage's
-work. The third came from the leaf step, which now leaves port registers alone. No top run
-with every stage of the current flow has been signed off.
+sinks. Run T26 routed that flow in eight passes, and its repair stage routed only the nets at
+its changed cells, in seven passes. After the repairs every slew limit is met and every
+clock pin is under 60 ps at TT, but 17 endpoints miss hold at FF by up to 2.2 ps and the gclk
+port registers spread by 66.2 ps against 62.5 (sign-off groups `slack`, `electrical`,
+`clocks` and `routing` only). The leaf step now leaves port registers alone, and the
+post-route step judges clock pins at TT, from the next top build. No top run with every
+stage of the current flow has been signed off.
 The table gives each target against the latest measured figure and the run that produced
 it; `runs/` has the rest.
 
@@ -30,9 +31,9 @@ it; `runs/` has the rest.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off (T20), +25.6 ps before its repair stage (T26) | P16 sign-off, T20 sign-off, T26 sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off (T20), +23.7 ps after its repair stages (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
 | fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T20 sign-off |
-| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off; top before its repair stage -5.0 ps at SS (13 endpoints) | P16 sign-off, T20 sign-off, T26 sign-off |
+| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off (T20); top -2.2 ps at FF at 17 endpoints after its repair stages (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
 | port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T20 sign-off |
 | modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P13 sign-off, T20 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
@@ -47,7 +48,7 @@ it; `runs/` has the rest.
 | cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,049 top routed (16,870 at synthesis) besides its 20 macros | P13, T20 |
 | no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
 | DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T20 sign-off |
-| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps) and clock-pin slew at TT 80.8 ps at 6 pins (T20); before its repair stage no receiver over, 97 other pins over 320 ps at SS (worst 412.9 ps), none at TT or FF, clock-pin slew at TT 37.7 ps (T26) | P16 sign-off, T20 sign-off, T26 sign-off |
+| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps) and clock-pin slew at TT 80.8 ps at 6 pins (T20); after its repair stages every limit met at every corner and clock-pin slew at TT under 60 ps (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
 
 Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
 from run T20's final database and the partition's from run P13's final one.
@@ -98,7 +99,7 @@ commit `77d5717`.
 | `make bench` | sign-off bench on both levels |
 | `make partition-place`, `make top-place` | each level through global placement |
 | `make partition-views` | the partition to GDS, with the electrical and hold repair on the routed database (`flow/eco.tcl`, which routes the nets at the changed cells and falls back to routing every net) and the SLVT swaps after it (`flow/eco_swap.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
-| `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers slow clock leaf ends, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
+| `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers clock leaf ends over 60 ps at TT, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a list of the files and the commit that made them; every view is read back once |
 | `make check` | everything CI runs |
 | `make signoff` | both levels from the committed files to GDS, `signoff run` on the partition and then the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI |
