@@ -46,8 +46,14 @@ run with the same partition size gives the same table.
 .. image:: images/tubeworm_mma_routed.png
    :width: 480
 
-The picture is the routed top of run T20, drawn by ``flow/tubeworm_mma/image.tcl`` and
-``image.py``.
+The picture is the routed top of run T26 after its repair stages, drawn by
+``flow/tubeworm_mma/image.tcl`` and ``image.py``.
+
+.. image:: images/mma_partition_routed.png
+   :alt: routed partition, with the four register banks in two face-to-face pairs on the west side
+
+The partition's picture is drawn the same way from the final database of run P13. The
+sign-off figures of runs P14 and P16 match P13's.
 
 Broadcast latency
 -----------------

@@ -27,8 +27,6 @@ stage of the current flow has been signed off.
 The table gives each target against the latest measured figure and the run that produced
 it; `runs/` has the rest.
 
-![Routed partition: the four register banks in two face-to-face pairs on the west side with the collector between them, the lanes and tiles filling the rest, and the operand input and result output by the pins on the east edge](doc/images/mma_partition_routed.png)
-
 | Target | Measured | Run |
 |---|---|---|
 | gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off (T20), +23.7 ps after its repair stages (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
@@ -50,8 +48,8 @@ it; `runs/` has the rest.
 | DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T20 sign-off |
 | slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps) and clock-pin slew at TT 80.8 ps at 6 pins (T20); after its repair stages every limit met at every corner and clock-pin slew at TT under 60 ps (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
 
-Both pictures are drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout), the top's
-from run T20's final database and the partition's from run P13's final one.
+The picture is drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout) from the final
+database of run T26, after its repair stages.
 
 Open items, each with its figure, are listed in `signoff/pending`.
 
