@@ -315,18 +315,22 @@ detailed routing needed 63 passes. With the driving buffers the climbs are sprea
 fence, as those of the input crossings are over the stage 1 fence.
 
 Each level is repaired once more on its routed database, with the parasitics extracted from
-it. Slew, capacitance and hold are repaired first, and every signal net is then routed again
-along its guide, which took 1 h 20 min on the partition (run P14) and 1 h 36 min on the top
-(run T20). Routing only the nets at the new cells and the nets whose M1 and M2 wires lie
-under them left 777 violations that no pass removed (run P15). The last setup misses are repaired by swapping cells on the failing paths
+it. Slew, capacitance and hold are repaired first. The stages before routing repair slew and
+capacitance at 25% and this step at 20%, and hold below 6 ps here against 10 ps before, so
+that few cells change. The nets at the changed cells and those whose M1 and M2 wires lie
+under them are then routed again with the tree's double-spacing rule taken off. With the
+rule in place such a route left 777 violations that no pass removed (run P15), and without it
+the top's repair of 250 cells routed clean in seven passes and 38 minutes (run T26). If eight
+passes leave violations, every signal net is routed again along its guide, with the rules
+restored, which took 1 h 47 min on the partition (run P16). The last setup misses are repaired by swapping cells on the failing paths
 to SLVT cells of the same footprint, where their outputs have hold slack to give, so that no
 wire changes. The partition came through these steps with three swaps (run P13).
 
 The top gets one more step on that result, with local routing only, because routing every
 net again moves the clock wires too. Hold is repaired
 once more on the extracted result, with a margin of 4 ps. Two repairs come before it. Clock
-pins that still have more than 58 ps of slew at SS are moved onto a buffer placed among them,
-since the limit of 60 ps applies at TT and SS reads 3 to 9% higher. Pass-through crossings
+pins that still have more than 60 ps of slew at TT on the extracted routing, timed in a
+session of their own with the typical libraries, are moved onto a buffer placed among them. Pass-through crossings
 whose receiver still sees more than 280 ps of slew, or whose output port misses its slew
 limit or budget, get a global route on M6 and M7 alone and are routed again. In run T19r the
 clock wires that the repair stage moved took three SRAM write-data pins from -0.2 ps to
