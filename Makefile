@@ -14,8 +14,9 @@ TOP_VIEWS = $(foreach view,.lef _slow.lib _fast.lib,$(TOP_VIEW_DIR)/$(PARTITION)
 ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all platform cases bench check clean \
-	partition-synth partition-place partition-cts partition-route partition-final \
-	partition-place-views partition-views top-synth top-place top-cts top-route top-final top-views \
+	partition-synth partition-place partition-cts partition-route partition-eco partition-final \
+	partition-place-views partition-views top-synth top-place top-cts top-route top-eco top-post-route \
+	top-final top-views \
 	check-floorplan early check-latency check-scan-shift check-reset check-withdrawn signoff handoff
 
 all: bench
@@ -44,6 +45,9 @@ partition-cts: platform
 
 partition-route: platform
 	python3 scripts/stage.py $(PARTITION) route --work $(PARTITION_WORK) --cores $(NUM_CORES)
+
+partition-eco: platform
+	python3 scripts/stage.py $(PARTITION) eco --work $(PARTITION_WORK) --cores $(NUM_CORES)
 
 partition-final: platform
 	python3 scripts/stage.py $(PARTITION) finish --work $(PARTITION_WORK) --cores $(NUM_CORES)
@@ -88,6 +92,12 @@ top-cts: platform
 
 top-route: platform
 	$(call TOP_STAGE,route)
+
+top-eco: platform
+	$(call TOP_STAGE,eco)
+
+top-post-route: platform
+	$(call TOP_STAGE,post_route)
 
 top-final: platform
 	$(call TOP_STAGE,finish)

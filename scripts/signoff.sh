@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of every level from the committed files: the partition to GDS and its views,
 # its sign-off run, the top to GDS on those views and its run, then the project's own
-# checks on the results. Every step runs, and the script ends 'N passed, M failed'.
+# checks on the results. The script ends 'N passed, M failed'.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,11 +21,29 @@ partition=build/partition/results/asap7/mma_partition/base
 top=build/top/results/asap7/tubeworm_mma/base
 lefs=(build/platform/asap7/lef/*.lef "$partition/mma_partition.lef")
 
-# layout and sign-off runs, partition first
-step partition_layout make partition-views NUM_CORES="$jobs"
-step partition_signoff signoff_pass signoff/mma_partition.toml -j "$jobs"
-step top_layout make top-final NUM_CORES="$jobs"
-step top_signoff signoff_pass signoff/tubeworm_mma.toml -j "$jobs"
+# Layout stage by stage, so that the stage record of a run that stops can resume it. Once
+# a stage has failed, no later stage is started, the top's included. The partition's
+# sign-off run goes beside the top's layout, which needs only the partition's views.
+layout_ok=1
+layout() {
+  local level=$1 target
+  shift
+  for target in "$@"; do
+    if [ "$layout_ok" -eq 1 ]; then
+      step "${level}_$target" make "$level-$target" NUM_CORES="$jobs"
+      case " ${failures[*]-} " in *" ${level}_$target "*) layout_ok=0 ;; esac
+    else
+      echo "== ${level}_$target"
+      echo "not started, an earlier stage failed" >"$log_dir/${level}_$target.log"
+      count "${level}_$target" 1
+    fi
+  done
+}
+
+layout partition synth place cts route eco views
+background_step partition_signoff signoff_pass signoff/mma_partition.toml -j 2 --record
+layout top synth place cts route eco post-route final
+step top_signoff signoff_pass signoff/tubeworm_mma.toml -j "$jobs" --record
 
 # own checks on the results
 step flat_timing scripts/check_flat_timing.py

@@ -36,7 +36,8 @@ RTL = {"mma_partition": ["rtl/common/*.sv", "rtl/partition/*.sv"],
 # a stage that a level has no script for is left out of its chain
 OPTIONAL = {"post_route"}
 TARGETS = {"synth": "synth", "floorplan": "floorplan", "place_gp": None, "place": "place",
-           "cts": "cts", "grt": "grt", "route": "route", "eco": "route", "finish": "finish"}
+           "cts": "cts", "grt": "grt", "route": "route", "eco": "route", "post_route": "route",
+           "finish": "finish"}
 
 
 def digest(level, upto, extra):
@@ -49,6 +50,8 @@ def digest(level, upto, extra):
         files = sorted({path for pattern in patterns
                         for path in ROOT.glob(pattern.replace("LEVEL", level)) if path.is_file()})
         if name in OPTIONAL and not files:
+            if name == upto:
+                break
             continue
         for path in files:
             running.update(str(path.relative_to(ROOT)).encode())

@@ -22,8 +22,9 @@ step() {
   local name=$1
   shift
   echo "== $name ($(date -u +%H:%M))"
-  local status=0
+  local status=0 start=$SECONDS
   "$@" >"$log_dir/$name.log" 2>&1 || status=$?
+  echo "   $((SECONDS - start)) s"
   count "$name" "$status"
 }
 

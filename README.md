@@ -100,7 +100,7 @@ commit `77d5717`.
 | `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers clock leaf ends over 60 ps at TT, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a list of the files and the commit that made them; every view is read back once |
 | `make check` | everything CI runs |
-| `make signoff` | both levels from the committed files to GDS, `signoff run` on the partition and then the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI |
+| `make signoff` | both levels from the committed files to GDS stage by stage, `signoff run --record` on the partition beside the top's layout and then on the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI, and a run that stops resumes from the stage record |
 
 `runs/signoff.csv` is written by `signoff run --record`; the check `record` compares later runs
 with it.
