@@ -585,3 +585,25 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - 23,685
      - 3,869.0
      - t24-top-clock-leaves-and-output-drivers
+   * - P17
+     - mma_partition
+     - ``make signoff`` from an empty build folder at 14 threads, commit ``34b33ea``: 2 h 9 min to the views; detailed route 12,438 to 0 in 8 passes (1 h 25 min); repair stage 7 changed cells and 94 nets routed locally in 4 passes; sign-off run ends SIGNOFF PASS
+     - +7.1
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 32,957
+     - 4,359.3
+     - p17-t27-make-signoff
+   * - T27
+     - tubeworm_mma
+     - the same ``make signoff`` run on P17's views: clock tree with 202 leaf buffers and 1,245 port registers left on their nets, 1,038 hold buffers; global route with no overflow, 551,737 um, 99 hold buffers; detailed route 15,367 to 0 in 9 passes (2 h 6 min at 14 threads); in the repair stage (146 changed cells, 1,380 nets) at the stop
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 
+     - p17-t27-make-signoff

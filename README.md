@@ -11,27 +11,24 @@ four times under the top `tubeworm_mma`.
 
 ![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
-The design is not signed off. The partition is signed off: its sign-off run ends `SIGNOFF
-PASS` on run P13, reproduced by runs P14 and P16, and its floorplan and scan shift checks
-pass on the same database. The top's last full sign-off run (run T20) ends `SIGNOFF OPEN`
-with two checks open: slew at 41 pass-through receiver inputs and clock-pin slew at TT at
-six drain register pins. Since then the flow holds all 514 crossings to M6 and M7, drives
-the output crossings from inside the stage 2 fence and splits wide clock leaves among their
-sinks. Run T26 routed that flow in eight passes, and its repair stage routed only the nets at
-its changed cells, in seven passes. After the repairs every slew limit is met and every
-clock pin is under 60 ps at TT, but 17 endpoints miss hold at FF by up to 2.2 ps and the gclk
-port registers spread by 66.2 ps against 62.5 (sign-off groups `slack`, `electrical`,
-`clocks` and `routing` only). The leaf step now leaves port registers alone, and the
-post-route step judges clock pins at TT, from the next top build. No top run with every
-stage of the current flow has been signed off.
+The design is not signed off. The partition is signed off: the first `make signoff` run from
+an empty build folder (commit `34b33ea`, 14 threads) built it to its views in 2 h 9 min, and
+its sign-off run ends `SIGNOFF PASS` (run P17), as runs P13, P14 and P16 did. The same run's
+top (run T27) was routed with no violation in nine passes (2 h 6 min) and was in its repair
+stage when the session stopped. The next session resumes `make signoff` there from the stage
+record. The top's last full sign-off run (run T20) ends `SIGNOFF OPEN`. Run T26, the flow
+before the last two fixes, met every slew limit after its repair stages, but 17 endpoints
+missed hold at FF by up to 2.2 ps and the gclk port registers spread by 66.2 ps against 62.5
+(sign-off groups `slack`, `electrical`, `clocks` and `routing` only). T27 carries both fixes:
+port registers stay on their clock nets, and the post-route step judges clock pins at TT.
 The table gives each target against the latest measured figure and the run that produced
 it; `runs/` has the rest.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.6 ps at sign-off; top +33.6 ps at sign-off (T20), +23.7 ps after its repair stages (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.1 ps at sign-off; top +33.6 ps at sign-off (T20), +23.7 ps after its repair stages (T26) | P17 sign-off, T20 sign-off, T26 sign-off groups |
 | fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T20 sign-off |
-| hold 10 ps at FF | partition +8.1 ps at sign-off; top +1.1 ps at sign-off (T20); top -2.2 ps at FF at 17 endpoints after its repair stages (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
+| hold 10 ps at FF | partition +0.8 ps at sign-off; top +1.1 ps at sign-off (T20); top -2.2 ps at FF at 17 endpoints after its repair stages (T26) | P17 sign-off, T20 sign-off, T26 sign-off groups |
 | port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T20 sign-off |
 | modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P13 sign-off, T20 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
@@ -87,8 +84,8 @@ It runs the model's self-test, checks that the generated cases are current, runs
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
 --early` on both levels, the scan shift simulation of the placed partition, the
 broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
-ends with a line 'N passed, M failed'. A run from a clean checkout took 19 minutes (1,136 s) on
-commit `77d5717`.
+ends with a line 'N passed, M failed'. A run from a clean checkout took 17 minutes (1,046 s) on
+commit `34b33ea`, beside a `make signoff` run.
 
 | Target | Result |
 |---|---|
