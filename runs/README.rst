@@ -598,7 +598,7 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - p17-t27-make-signoff
    * - T27
      - tubeworm_mma
-     - the same ``make signoff`` run on P17's views: clock tree with 202 leaf buffers and 1,245 port registers left on their nets, 1,038 hold buffers; global route with no overflow, 551,737 um, 99 hold buffers; detailed route 15,367 to 0 in 9 passes (2 h 6 min at 14 threads); in the repair stage (146 changed cells, 1,380 nets) at the stop
+     - the same ``make signoff`` run on P17's views: clock tree with 202 leaf buffers and 1,245 port registers left on their nets, 1,038 hold buffers; global route with no overflow, 551,737 um, 99 hold buffers; detailed route 15,367 to 0 in 9 passes (2 h 6 min at 14 threads); repair stage 146 changed cells and 1,380 nets routed locally in 6 passes (38 min); in the post-route step at the stop
      - 
      - 
      - 

@@ -120,11 +120,15 @@ The top began at 08:32 on P17's final views, beside the partition's sign-off run
      - 2 h 23 min 4 s
      - global route 16 min 12 s (no overflow, 551,737 um, 99 hold buffers); detailed route 2 h 6 min 22 s, 9 passes
    * - repair stage
-     - started 11:15
-     - 88 slew misses and 99 hold endpoints on the extracted route; 146 changed cells, 1,380 nets routed again, 8,154 violations after the first local pass
+     - 37 min 51 s
+     - 88 slew misses and 99 hold endpoints on the extracted route; 146 changed cells, 1,380 nets routed again locally in 6 passes
+   * - post-route step
+     - started 11:53
+     - one clock buffer for ``u_lsu/rsp_valid`` (156.1 ps at TT on the routed extraction), 5 hold buffers, 38 nets routed again
 
 Detailed route went 15,367, 2,579, 1,771, 142, 41, 17, 4, 4 and 0 violations, against T26's
-eight passes in 2 h 57 min at 7 threads.
+eight passes in 2 h 57 min at 7 threads. The repair stage's local route went 8,154, 817, 471,
+39, 2 and 0 (T26: 1,893 nets in 7 passes, 38 min).
 
 One register clock pin misses the 60 ps limit at TT through the tree and the global route:
 
@@ -140,13 +144,23 @@ leaf step now leaves port registers on their nets. The tree builder hung it on a
 tree's second level (``clknet_2_1_0_gclk_regs``), whose other twelve loads are leaf buffers,
 about 75 um from the driver. In runs T24 to T26 the leaf step moved it onto a leaf buffer of
 its own. The post-route step buffers every clock pin that the routed extraction still puts
-over 60 ps at TT, so this pin is its expected work. If it leaves the port skew or hold open,
-the leaf step should keep only port registers on leaf nets, and put a port register that
-hangs on a net driving clock buffers onto a leaf buffer.
+over 60 ps at TT, so this pin is its expected work, and it did that work:
 
-The session stopped during the repair stage. The stage record holds every stage up to the
-route, so the next session resumes ``make signoff`` at the top's repair stage.
+.. code-block:: text
 
-Not yet run for T27: the repair stage to its end, the post-route step, finish, the top's
-sign-off run, and every own check (flat timing, IR sum, floorplan, scan shift, pass-through,
-reset, broadcast latency, withdrawn macro).
+    [INFO FLW-0991] before: setup 17.7 ps, hold -16.1 ps
+    [INFO FLW-0981] u_lsu/rsp_valid$_SDFF_PP0_/CLK: clock slew 156.1 ps at TT
+    [INFO FLW-0982] clkbuf_split9307 at 193.158 151.065 on clknet_2_1_0_gclk_regs drives 1 clock pins
+    [INFO FLW-0989] after hold repair: setup 17.7 ps, hold 4.3 ps
+    [INFO FLW-0993] 27 nets with M1 or M2 wires under those cells; 38 nets routed again, 7 of them clock nets
+
+The hold figures are the flow's own, against its margin. If the sign-off run finds port skew or
+hold open at this register, the leaf step should keep only port registers on leaf nets, and
+put a port register that hangs on a net driving clock buffers onto a leaf buffer.
+
+The session stopped during the post-route step. The stage record holds every stage up to the
+repair stage, so the next session resumes ``make signoff`` at the top's post-route step.
+
+Not yet run for T27: the post-route step to its end, finish, the top's sign-off run, and every
+own check (flat timing, IR sum, floorplan, scan shift, pass-through, reset, broadcast latency,
+withdrawn macro).

@@ -14,8 +14,8 @@ four times under the top `tubeworm_mma`.
 The design is not signed off. The partition is signed off: the first `make signoff` run from
 an empty build folder (commit `34b33ea`, 14 threads) built it to its views in 2 h 9 min, and
 its sign-off run ends `SIGNOFF PASS` (run P17), as runs P13, P14 and P16 did. The same run's
-top (run T27) was routed with no violation in nine passes (2 h 6 min) and was in its repair
-stage when the session stopped. The next session resumes `make signoff` there from the stage
+top (run T27) was routed with no violation in nine passes (2 h 6 min), passed its repair
+stage, and was in its post-route step when the session stopped. The next session resumes `make signoff` there from the stage
 record. The top's last full sign-off run (run T20) ends `SIGNOFF OPEN`. Run T26, the flow
 before the last two fixes, met every slew limit after its repair stages, but 17 endpoints
 missed hold at FF by up to 2.2 ps and the gclk port registers spread by 66.2 ps against 62.5
