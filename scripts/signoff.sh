@@ -43,6 +43,9 @@ layout() {
 layout partition synth place cts route eco views
 background_step partition_signoff signoff_pass signoff/mma_partition.toml -j 2 --record
 layout top synth place cts route eco post-route final
+# The top's check levels reads the partition's sign-off report, which a running partition run
+# has emptied. In the run resumed at the top's post-route step, the top was judged first.
+wait_step partition_signoff
 step top_signoff signoff_pass signoff/tubeworm_mma.toml -j "$jobs" --record
 
 # own checks on the results

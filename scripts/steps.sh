@@ -36,6 +36,21 @@ background_step() {
   waiting+=("$name:$!")
 }
 
+# waits for one background step and counts it
+wait_step() {
+  local name=$1 entry status=0 kept=()
+  for entry in "${waiting[@]}"; do
+    if [ "${entry%%:*}" = "$name" ]; then
+      echo "== $name"
+      wait "${entry##*:}" || status=$?
+      count "$name" "$status"
+    else
+      kept+=("$entry")
+    fi
+  done
+  waiting=("${kept[@]}")
+}
+
 finish_steps() {
   local entry status
   for entry in "${waiting[@]}"; do

@@ -64,39 +64,159 @@ proc pin_location {pin} {
     [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]]
 }
 
-set split_count 0
-dict for {net_name pins} $slow_clock_pins {
-  set remaining $pins
-  while {[llength $remaining]} {
-    lassign [pin_location [lindex $remaining 0]] seed_x seed_y
-    set cluster {}
-    set others {}
-    foreach pin $remaining {
-      lassign [pin_location $pin] x y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach} {
-        lappend cluster $pin
-      } else {
-        lappend others $pin
+# one buffer for each cluster of pins of a net, at the cluster's centre
+proc buffer_clusters {pins_by_net} {
+  set count 0
+  dict for {net_name pins} $pins_by_net {
+    set remaining $pins
+    while {[llength $remaining]} {
+      lassign [pin_location [lindex $remaining 0]] seed_x seed_y
+      set cluster {}
+      set others {}
+      foreach pin $remaining {
+        lassign [pin_location $pin] x y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $::cluster_reach} {
+          lappend cluster $pin
+        } else {
+          lappend others $pin
+        }
+      }
+      set remaining $others
+      set sum_x 0
+      set sum_y 0
+      foreach pin $cluster {
+        lassign [pin_location $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
+      set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::split_cell -net [get_nets $net_name] \
+        -load_pins $cluster -location $location -buffer_name clkbuf_split -net_name clknet_split]]
+      set split_net [[$buffer findITerm Y] getNet]
+      $split_net setSigType CLOCK
+      utl::info FLW 982 "[$buffer getName] at $location on $net_name drives [llength $cluster] clock pins"
+      incr count
+    }
+  }
+  return $count
+}
+
+set split_count [buffer_clusters $slow_clock_pins]
+utl::info FLW 983 "$split_count clock buffers inserted for [dict size $slow_clock_pins] leaf nets"
+# gclk port registers clocked early
+# In run T27 the tree reached sixteen issue and completion registers by the south edge, near
+# the gclk port, up to 66.7 ps ahead of the mean of the gclk port registers at SS, against the
+# 62.5 ps that sign-off allows. Each port register more than early_limit ahead of that mean
+# gets a clock buffer shared with its cluster, which delays it by the buffer and its short
+# net. The limit leaves room for the sign-off extraction. A port register is one that an input
+# reaches, or that reaches an output, through logic alone, as in the clock leaf step.
+set early_limit 50e-12
+
+proc clock_arrival {pin corner clock} {
+  set times {}
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> path_corner path_clock] &&
+          $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [$path arrival]
       }
     }
-    set remaining $others
-    set sum_x 0
-    set sum_y 0
-    foreach pin $cluster {
-      lassign [pin_location $pin] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc port_registers {} {
+  set found [dict create]
+  set visited [dict create]
+  set pending {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![string match scan_* [$bterm getName]] && [$net getSigType] ne "CLOCK"} {
+      lappend pending [list $net [$bterm getIoType]]
     }
-    set location [list [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $split_cell -net [get_nets $net_name] \
-      -load_pins $cluster -location $location -buffer_name clkbuf_split -net_name clknet_split]]
-    set split_net [[$buffer findITerm Y] getNet]
-    $split_net setSigType CLOCK
-    utl::info FLW 982 "[$buffer getName] at $location on $net_name drives [llength $cluster] clock pins"
-    incr split_count
+  }
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net direction
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set toward [expr {$direction eq "INPUT" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+      if {!$toward || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        if {[[$iterm getMTerm] getName] ni {SE SI CLK} && ![string match ICG* [[$inst getMaster] getName]]} {
+          dict set found [$inst getName] 1
+        }
+        continue
+      }
+      if {[dict exists $visited $direction,[$inst getName]]} {
+        continue
+      }
+      dict set visited $direction,[$inst getName] 1
+      foreach next [$inst getITerms] {
+        set onward [expr {$direction eq "INPUT" ? [$next isOutputSignal] : [$next isInputSignal]}]
+        if {$onward && [$next getNet] ne "NULL"} {
+          lappend pending [list [$next getNet] $direction]
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+# {clock pin arrival} of each gclk port register at SS, and their mean
+proc port_arrivals {names} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach name $names {
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[get_property $pin lib_pin_name] eq "CLK"} {
+        break
+      }
+    }
+    set arrival [clock_arrival $pin [lindex $::env(CORNERS) 0] gclk]
+    if {$arrival ne ""} {
+      lappend arrivals [list $pin $arrival]
+    }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 962 "no gclk port register timed at [lindex $::env(CORNERS) 0]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+  return [list $arrivals $mean]
+}
+
+proc port_spread {arrivals mean} {
+  set early [expr {$mean - [tcl::mathfunc::min {*}[lmap item $arrivals { lindex $item 1 }]]}]
+  set late [expr {[tcl::mathfunc::max {*}[lmap item $arrivals { lindex $item 1 }]] - $mean}]
+  return [format "mean %.1f ps, earliest %.1f ps before it, latest %.1f ps after it" \
+    [expr {$mean * 1e12}] [expr {$early * 1e12}] [expr {$late * 1e12}]]
+}
+
+set port_names [port_registers]
+lassign [port_arrivals $port_names] arrivals mean
+utl::info FLW 963 "[llength $arrivals] gclk port registers at SS: [port_spread $arrivals $mean]"
+set early_pins [dict create]
+foreach item $arrivals {
+  lassign $item pin arrival
+  if {$mean - $arrival > $early_limit} {
+    dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    utl::info FLW 964 [format "%s: clock %.1f ps ahead of the mean" [get_full_name $pin] \
+      [expr {($mean - $arrival) * 1e12}]]
   }
 }
-utl::info FLW 983 "$split_count clock buffers inserted for [dict size $slow_clock_pins] leaf nets"
+set early_count [buffer_clusters $early_pins]
+lassign [port_arrivals $port_names] arrivals mean
+utl::info FLW 965 "$early_count clock buffers for early port registers on [dict size $early_pins] nets;\
+  after them: [port_spread $arrivals $mean]"
 utl::info FLW 988 "after the clock buffers: [worst_slacks]"
 
 repair_timing -hold -hold_margin $hold_margin -verbose
