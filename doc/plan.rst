@@ -330,7 +330,11 @@ The top gets one more step on that result, with local routing only, because rout
 net again moves the clock wires too. Hold is repaired
 once more on the extracted result, with a margin of 4 ps. Two repairs come before it. Clock
 pins that still have more than 60 ps of slew at TT on the extracted routing, timed in a
-session of their own with the typical libraries, are moved onto a buffer placed among them. Pass-through crossings
+session of their own with the typical libraries, are moved onto a buffer placed among them.
+The gclk port registers are timed at SS, and those clocked more than 50 ps ahead of their mean
+get a buffer of their own in the same way, which delays their clock by that buffer. The
+sign-off limit is 62.5 ps, and in run T27 the issue and completion registers by the south
+edge, close to the gclk port, were 66.7 ps ahead. Pass-through crossings
 whose receiver still sees more than 280 ps of slew, or whose output port misses its slew
 limit or budget, get a global route on M6 and M7 alone and are routed again. In run T19r the
 clock wires that the repair stage moved took three SRAM write-data pins from -0.2 ps to

@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, T19, T19r, T20 and T26 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, T19, T19r, T20, T26, T27 and T28 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -598,12 +598,23 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - p17-t27-make-signoff
    * - T27
      - tubeworm_mma
-     - the same ``make signoff`` run on P17's views: clock tree with 202 leaf buffers and 1,245 port registers left on their nets, 1,038 hold buffers; global route with no overflow, 551,737 um, 99 hold buffers; detailed route 15,367 to 0 in 9 passes (2 h 6 min at 14 threads); repair stage 146 changed cells and 1,380 nets routed locally in 6 passes (38 min); in the post-route step at the stop
-     - 
-     - 
-     - 
+     - the same ``make signoff`` run on P17's views: clock tree with 202 leaf buffers and 1,245 port registers left on their nets, 1,038 hold buffers; global route with no overflow, 551,737 um, 99 hold buffers; detailed route 15,367 to 0 in 9 passes (2 h 6 min at 14 threads); repair stage 146 changed cells and 1,380 nets routed locally in 6 passes (38 min); post-route step, finish and sign-off run: SIGNOFF FAIL with every timing check met, gclk port skew 66.7 ps at SS against 62.5, two stale pending rows, and the partition's report emptied by its own run beside
+     - +18.2
      - 0
-     - 0 (router)
-     - 
-     - 
+     - +3.0
+     - 0
+     - 0
+     - 24,043
+     - 3,889.1
+     - p17-t27-make-signoff
+   * - T28
+     - tubeworm_mma
+     - T27's repair-stage database through the post-route step of commit ``e58bc05``, which buffers the clocks of the 16 gclk port registers more than 50 ps ahead of their mean; sign-off run ends SIGNOFF PASS, port skew 39.6 ps, and every own check passes
+     - +18.0
+     - 0
+     - +0.06
+     - 0
+     - 0
+     - 24,046
+     - 3,889.4
      - p17-t27-make-signoff

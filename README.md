@@ -11,44 +11,40 @@ four times under the top `tubeworm_mma`.
 
 ![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
-The design is not signed off. The partition is signed off: the first `make signoff` run from
-an empty build folder (commit `34b33ea`, 14 threads) built it to its views in 2 h 9 min, and
-its sign-off run ends `SIGNOFF PASS` (run P17), as runs P13, P14 and P16 did. The same run's
-top (run T27) was routed with no violation in nine passes (2 h 6 min), passed its repair
-stage, and was in its post-route step when the session stopped. The next session resumes `make signoff` there from the stage
-record. The top's last full sign-off run (run T20) ends `SIGNOFF OPEN`. Run T26, the flow
-before the last two fixes, met every slew limit after its repair stages, but 17 endpoints
-missed hold at FF by up to 2.2 ps and the gclk port registers spread by 66.2 ps against 62.5
-(sign-off groups `slack`, `electrical`, `clocks` and `routing` only). T27 carries both fixes:
-port registers stay on their clock nets, and the post-route step judges clock pins at TT.
-The table gives each target against the latest measured figure and the run that produced
-it; `runs/` has the rest.
+The design is signed off. One `make signoff` run from an empty build folder, at 14 threads,
+ends `SIGNOFF PASS` on `mma_partition` (run P17) and on `tubeworm_mma` (run T28), and every own
+check passes on the same results. The run began on commit `34b33ea` and was resumed from its
+stage record on commit `e58bc05`, which changed only the top's post-route step, so its results
+are those that `e58bc05` builds. The table gives each target against the figure of that run;
+`runs/` has the rest.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.1 ps at sign-off; top +33.6 ps at sign-off (T20), +23.7 ps after its repair stages (T26) | P17 sign-off, T20 sign-off, T26 sign-off groups |
-| fclk 1.0 GHz, pclk 100 MHz | top only: both met at sign-off (the worst of all clocks is the gclk figure above) | T20 sign-off |
-| hold 10 ps at FF | partition +0.8 ps at sign-off; top +1.1 ps at sign-off (T20); top -2.2 ps at FF at 17 endpoints after its repair stages (T26) | P17 sign-off, T20 sign-off, T26 sign-off groups |
-| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met at sign-off | P13 sign-off, T20 sign-off |
-| modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P13 sign-off, T20 sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.1 ps, top +18.0 ps; flat across both levels +8.8 ps | P17 and T28 sign-off, flat timing |
+| fclk 1.0 GHz, pclk 100 MHz | top +156.7 ps on fclk and +5.38 ns on pclk | T28 sign-off |
+| hold 10 ps at FF | partition +0.8 ps, top +0.06 ps; flat +0.1 ps | P17 and T28 sign-off, flat timing |
+| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met | P17 and T28 sign-off |
+| port-register skew | gclk 39.6 ps at SS against 62.5 at the top, 25.9 ps in the partition | P17 and T28 sign-off |
+| modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P17 and T28 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
 | broadcast latency at most 4 gclk cycles | 4 cycles for every bank and partition (104 fragments) | probe testbench, `make check-latency` |
-| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T20 |
-| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing (53.3% placed), 1.08:1, nothing above M5 | P4 and P13 sign-off |
-| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 497,770 um after the repair stage | T20 |
-| channels between partitions at most 12 um | spine arms 11.976 um | T17 |
-| outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | T11 to T17 |
-| SLVT at most 28% | partition 0.5% (166 of 32,977 cells); top 1.0% (221 of 22,049) | P13, T20 |
-| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 1.35% and 1.66% against its 2%; sums 1.97% and 2.24% | P13 sign-off, T20 sign-off |
-| cells: 25,000 per partition, 16,000 top (estimates) | 32,977 per partition routed (29,646 logic cells at synthesis); 22,049 top routed (16,870 at synthesis) besides its 20 macros | P13, T20 |
-| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn` |
-| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P13 sign-off, T20 sign-off |
-| slew, capacitance and fanout | partition met at every corner; top 41 pass-through receiver inputs over 320 ps at SS (worst 567.9 ps) and clock-pin slew at TT 80.8 ps at 6 pins (T20); after its repair stages every limit met at every corner and clock-pin slew at TT under 60 ps (T26) | P16 sign-off, T20 sign-off, T26 sign-off groups |
+| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T28 |
+| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing, 1.08:1, nothing above M5 | P17 sign-off |
+| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 488,983 um | T28 sign-off |
+| channels between partitions at most 12 um | spine arms 11.976 um | floorplan check, T28 |
+| outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | floorplan check, T28 |
+| SLVT at most 28% | partition 0.4% (143 of 32,957 cells); top 0.8% (181 of 24,046) | floorplan checks, P17 and T28 |
+| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 1.35% and 1.66% against its 2%; sums 1.97% and 2.24% | P17 and T28 sign-off, IR sum |
+| cells: 25,000 per partition, 16,000 top (estimates) | 32,957 per partition routed (29,646 logic cells at synthesis); 24,046 top routed (16,870 at synthesis) besides its 20 macros; 134,373 cells over all levels | P17 and T28 sign-off |
+| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn`, T28 |
+| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P17 and T28 sign-off |
+| slew, capacitance and fanout | both levels met at every corner; clock-pin slew at TT 39.2 ps at the top against 60 | P17 and T28 sign-off |
 
 The picture is drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout) from the final
-database of run T26, after its repair stages.
+database of run T28.
 
-Open items, each with its figure, are listed in `signoff/pending`.
+`signoff/pending` is empty. The thinnest margin is the top's hold at FF, 0.06 ps on the scan
+input of `u_completion/mc_error`, whose clock the post-route step delays.
 
 ## Documents
 
