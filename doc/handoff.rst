@@ -29,16 +29,34 @@ files in OpenSTA (each mode's constraints must give clocks and timed paths) and 
 KLayout. The top cell and, in the top, the partition must hold shapes, and the top must place
 the partition four times and the ``fakeram_256x64`` sixteen times, and the partition its four
 ``fakeregfile_64x64``. The memory cells stay empty, because the kit gives them no layout. A view that is missing, empty or unreadable
-fails the target. The target has been tried on run P16 for the partition and on run T26
-(before its repair stage) for the top.
+fails the target. The target was run in the clean clone that had built runs P17 and T28, on commit
+``e58bc05``, and took 15 minutes with the levels already built. Every view was read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist with each mode's constraints
+     - GDS
+   * - ``mma_partition``
+     - 32,961 instances, 1 clock
+     - 102.816 x 95.040 um, 144 cells
+   * - ``tubeworm_mma``
+     - 24,066 instances, 3 clocks
+     - 323.632 x 208.080 um, 192 cells
+
+The instance counts include the macros. ORFS writes the GDS again whenever its finish target
+is called, so the GDS in the hand-off folder is a newer file than the one that the sign-off
+run of ``make signoff`` judged, and its bytes differ, while the netlists are identical. The
+release runs of ``signoff`` were made on the hand-off files.
 
 Macro placement
 ---------------
 
 The sixteen ``fakeram_256x64`` stand in the middle column, two per logical bank, and the four
 partitions at the corners. Inside the partition, the four ``fakeregfile_64x64`` form two
-face-to-face pairs on its outer side. The table comes from the floorplan databases of runs T24
-(top) and P15 (partition); the flow places every macro at a fixed location by script, so any
+face-to-face pairs on its outer side. The table comes from the final databases of runs T28
+(top) and P17 (partition). The flow places every macro at a fixed location by script, so any
 run with the same partition size gives the same table.
 
 .. include:: handoff_macros.rst
@@ -46,14 +64,13 @@ run with the same partition size gives the same table.
 .. image:: images/tubeworm_mma_routed.png
    :width: 480
 
-The picture is the routed top of run T26 after its repair stages, drawn by
+The picture is the signed-off top of run T28, drawn from its final database by
 ``flow/tubeworm_mma/image.tcl`` and ``image.py``.
 
 .. image:: images/mma_partition_routed.png
    :alt: routed partition, with the four register banks in two face-to-face pairs on the west side
 
-The partition's picture is drawn the same way from the final database of run P13. The
-sign-off figures of runs P14 and P16 match P13's.
+The partition's picture is drawn the same way from the final database of run P17.
 
 Broadcast latency
 -----------------
