@@ -46,6 +46,23 @@ database of run T28.
 `signoff/pending` is empty. The thinnest margin is the top's hold at FF, 0.06 ps on the scan
 input of `u_completion/mc_error`, whose clock the post-route step delays.
 
+## Release 1.0
+
+Release 1.0 is the design of commit `e58bc05`. Later commits on `main` change documents and
+run records only. Its sign-off is the `make signoff` run of runs P17 and T28 described above,
+recorded in `runs/p17-t27-make-signoff.rst`, and `signoff/pending` lists nothing for either
+level. `make handoff` builds the hand-off views of both levels from it, as `doc/handoff.rst`
+describes, and the integration notes in `doc/integration.rst` give the figures of the same run.
+
+`signoff run --release` applies the release bars on the hand-off files of both levels:
+`SIGNOFF PASS mma_partition: 27 passed` and `SIGNOFF PASS tubeworm_mma: 29 passed`, with the
+check `record` comparing each level with `runs/signoff.csv` (runs P17 and T28, on commit
+`cb4e653`).
+
+Every timing, power and IR figure that involves the SRAMs or register files rests on their
+typical-only views, derated by 10%, and is an estimate. The thinnest margin is the top's hold
+at FF, 0.06 ps.
+
 ## Documents
 
 | Document | Contents |
@@ -80,8 +97,8 @@ It runs the model's self-test, checks that the generated cases are current, runs
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
 --early` on both levels, the scan shift simulation of the placed partition, the
 broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
-ends with a line 'N passed, M failed'. A run from a clean checkout took 17 minutes (1,046 s) on
-commit `34b33ea`, beside a `make signoff` run.
+ends with a line 'N passed, M failed'. A run from a clean checkout with an empty HOME took 19
+minutes (1,122 s) on commit `cb4e653`, at a lowered priority beside the hand-off and release runs.
 
 | Target | Result |
 |---|---|
