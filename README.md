@@ -14,8 +14,9 @@ four times under the top `tubeworm_mma`.
 The design is signed off. One `make signoff` run from an empty build folder, at 14 threads,
 ends `SIGNOFF PASS` on `mma_partition` (run P17) and on `tubeworm_mma` (run T28), and every own
 check passes on the same results. The run began on commit `34b33ea` and was resumed from its
-stage record on commit `e58bc05`, which changed only the top's post-route step, so its results
-are those that `e58bc05` builds. The table gives each target against the figure of that run;
+stage record on commit `e58bc05`, which changed the top's post-route step and the order of the
+sign-off runs. The stages before that step have the same inputs on both commits, so the
+results are those that `e58bc05` builds. The table gives each target against the figure of that run;
 `runs/` has the rest.
 
 | Target | Measured | Run |
