@@ -177,7 +177,7 @@ module tw_apb #(
       read_next = ID_VALUE;
     end else if (setup & ~apb_pwrite & sel_ctrl) begin
       read_next = {30'd0, ctrl};
-    end else if (answered & ~cut & ~apb_pwrite) begin
+    end else if (answered & ~cut & ~apb_pwrite & ~p_rst) begin
       read_next = hs_rdata;
     end
   end
