@@ -49,6 +49,7 @@ LEVELS = {
     "tubeworm_mma": {
         "aspect": (1.5, 1.7),
         "max_routing_layer": "M7",
+        "legalization_um": 50.0,
         "supply_above_top": True,
         "partition_master": "mma_partition",
         "partitions": {
@@ -286,6 +287,20 @@ def check_layers(report, block, spec, settings):
                 f"{len(set(high_signal))} signal nets and {len(set(high_pins))} signal pins above {top} "
                 f"({routed} signal nets routed, supply nets not counted)"
                 + (f", e.g. {(high_signal + high_pins)[0]}" if high_signal or high_pins else ""))
+
+
+def check_legalization(report, spec, settings):
+    limit = spec["legalization_um"]
+    setting = settings.get("DETAIL_PLACEMENT_ARGS", "")
+    match = re.search(r"-max_displacement\s+(\{[^}]*\}|\S+)", setting)
+    try:
+        values = [float(value) for value in match.group(1).strip("{}").split()]
+    except (AttributeError, ValueError):
+        report.rule("legalization bound", False, f"no bound in microns in DETAIL_PLACEMENT_ARGS '{setting}'")
+        return
+    ok = len(values) in (1, 2) and max(values) <= limit
+    shown = " ".join(f"{value:g}" for value in values)
+    report.rule("legalization bound", ok, f"-max_displacement {shown} um against {limit:g} um")
 
 
 def check_pins(report, block, spec):
@@ -722,7 +737,8 @@ def main():
 
     try:
         settings = make_variables(args.config, ["DESIGN_NAME", "DIE_AREA", "CORE_AREA", "MAX_ROUTING_LAYER",
-                                                "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y"], overrides)
+                                                "MACRO_ROWS_HALO_X", "MACRO_ROWS_HALO_Y",
+                                                "DETAIL_PLACEMENT_ARGS"], overrides)
     except (OSError, subprocess.CalledProcessError) as error:
         print(f"ERROR cannot read the settings in {args.config}: {error}")
         return 2
@@ -738,6 +754,8 @@ def main():
     report = Report()
     check_outline(report, block, spec, settings)
     check_layers(report, block, spec, settings)
+    if "legalization_um" in spec:
+        check_legalization(report, spec, settings)
     if "partitions" in spec:
         check_top_pins(report, block, spec)
         partitions = check_partitions(report, block, spec)

@@ -69,8 +69,9 @@ export PLACE_DENSITY ?= 0.60
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/placed.tcl
 
 # Repeaters on wires that cross a partition are first put over it, up to 50 um from the
-# nearest row, so legalization may move a cell that far.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}
+# nearest row, so legalization may move a cell that far. The bound is in microns, across
+# and up and down.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {50 50}
 
 # clock tree: in run T13 one unbuffered net of the register tree spanned 100 um with 14 loads
 # and read 134 ps at global route, against its placement estimate, which left 821 hold misses

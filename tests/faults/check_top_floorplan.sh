@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # deliberate test bug: scripts/check_floorplan.py must pass the placed top and fail copies of it
 # with one SRAM or one partition turned, a spine arm widened, a pin on the wrong edge, a pin
-# above M7 and a third of the cells in SLVT, each on its own rule.
+# above M7 and a third of the cells in SLVT, each on its own rule, and settings whose
+# legalization bound is wider than the stated 50 um.
 # Run from the project root: tests/faults/check_top_floorplan.sh [placed.odb]
 set -euo pipefail
 
@@ -44,4 +45,16 @@ for entry in "${faults[@]}"; do
   fi
   grep "^FAIL $rule:" "$work/$fault.log"
 done
+# the settings with the old bound, which held nothing inside the outline
+wide=$work/wide_bound.mk
+printf 'include %s\nexport DETAIL_PLACEMENT_ARGS = -max_displacement {1500 300}\n' "$PWD/$config" > "$wide"
+if openroad -python -exit scripts/check_floorplan.py --odb "$placed" --config "$wide" > "$work/wide_bound.log" 2>&1; then
+  echo "the check passed a 1500 um bound, see $work/wide_bound.log"
+  exit 1
+fi
+if ! grep -q "^FAIL legalization bound:" "$work/wide_bound.log"; then
+  echo "the wide bound failed for another reason, see $work/wide_bound.log"
+  exit 1
+fi
+grep "^FAIL legalization bound:" "$work/wide_bound.log"
 echo "every fault fails the top floorplan check on its rule"
