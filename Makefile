@@ -16,7 +16,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES)
 .PHONY: all platform cases bench check clean \
 	partition-synth partition-place partition-cts partition-route partition-eco partition-final \
 	partition-place-views partition-views top-synth top-place top-cts top-route top-eco top-post-route \
-	top-final top-views frozen release-1.0 eco-source eco-synth eco-netlist eco-top eco-views handoff-eco \
+	top-final top-views \
 	check-floorplan early check-latency check-scan-shift check-reset check-withdrawn signoff handoff
 
 all: bench
@@ -108,50 +108,6 @@ top-final: platform
 # hand-off views of the top, on the final partition views
 top-views: top-final
 	$(call write_views,6_final,$(TOP_RESULTS),$(TOP),$(TOP_WORK),PARTITION_VIEWS=$(abspath $(TOP_VIEW_DIR)))
-
-# Release 1.1, an ECO on release 1.0's routed top. The files that build 1.0 are frozen, so the
-# targets above rebuild its database; the RTL and test changes are patches in eco/1.1.
-ECO_RELEASE := 1.1
-ECO_WORK := build/eco/$(ECO_RELEASE)
-ECO_RESULTS := $(ECO_WORK)/top/results/asap7/$(TOP)/base
-ECO_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk WORK_HOME=$(abspath $(ECO_WORK)/top) \
-	PARTITION_VIEWS=$(abspath $(TOP_VIEW_DIR))
-
-frozen:
-	scripts/check_frozen.sh eco/1.0.sha256
-	tests/faults/frozen.sh eco/1.0.sha256
-
-eco-source:
-	python3 scripts/eco_source.py $(ECO_RELEASE)
-
-# release 1.0's routed top, rebuilt from the frozen files when it is absent
-release-1.0: platform
-	test -s $(TOP_RESULTS)/6_final.odb || $(MAKE) partition-views top-final
-
-eco-synth: eco-source release-1.0
-	eco/synth.sh $(ECO_RELEASE) $(TOP_VIEW_DIR)
-
-eco-netlist: eco-synth
-	python3 eco/netlist_patch.py $(ECO_RELEASE) --old $(TOP_RESULTS)/1_2_yosys.v \
-	  --new $(ECO_WORK)/synth/results/asap7/$(TOP)/base/1_2_yosys.v \
-	  --odb $(TOP_RESULTS)/6_final.odb --views $(TOP_VIEW_DIR) --out $(ECO_WORK)
-
-eco-top: frozen eco-netlist
-	mkdir -p $(ECO_RESULTS)
-	cp $(TOP_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
-	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
-	$(ECO_ORFS) ECO_PATCH=$(abspath $(ECO_WORK)/patch.tcl) RUN_SCRIPT=$(CURDIR)/eco/place_route.tcl \
-	  RUN_LOG_NAME_STEM=eco_place_route run
-	$(ECO_ORFS) do-finish do-gds
-	python3 scripts/gds_stable.py $(ECO_RESULTS)/6_final.gds
-
-eco-views: eco-top
-	$(call write_views,6_final,$(ECO_RESULTS),$(TOP),$(ECO_WORK)/top,PARTITION_VIEWS=$(abspath $(TOP_VIEW_DIR)))
-
-# hand-off of release 1.1: release 1.0's partition, the ECO's top
-handoff-eco: eco-views
-	PARTITION_WORK=$(PARTITION_WORK) TOP_WORK=$(ECO_WORK)/top HANDOFF_ROOT=build/handoff/$(ECO_RELEASE) \
-	  scripts/handoff.sh
 
 early:
 	signoff run signoff/$(PARTITION).toml --early $(PARTITION_RESULTS)/3_place.odb -j $(NUM_CORES)

@@ -18,15 +18,10 @@ step platform make platform
 step model_self_test python3 model/tubeworm_model.py --self-test
 step cases_up_to_date bash -c 'python3 model/make_cases.py && git diff --exit-code --stat -- tests/cases'
 
-# release 1.0's layout files unchanged, and release 1.1's patched sources
-step frozen make frozen
-step eco_source make eco-source
-
-# function of both levels and of release 1.1; the mutants of the top take the longest, so
-# they run beside the flow
+# function of both levels; the mutants of the top take the longest, so they run beside the
+# flow
 step partition_function signoff_step signoff/mma_partition.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.partition_function
 background_step top_function signoff_step signoff/tubeworm_mma.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.top_function
-background_step eco_function signoff_step signoff/tubeworm_mma_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci.eco_function
 
 # partition through global placement, with its floorplan, scan and constraint checks
 step partition_place make partition-place

@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of the current release from the committed files: the partition to GDS and its
-# views, its sign-off run, release 1.0's top to GDS on those views, the ECO of release 1.1 on
-# that top and its sign-off run, then the project's own checks on the results. The script
-# ends 'N passed, M failed'.
+# Sign-off of every level from the committed files: the partition to GDS and its views, its
+# sign-off run, the top to GDS on those views and its run, then the project's own checks on
+# the results. The script ends 'N passed, M failed'.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,9 +20,7 @@ signoff_pass() {
 }
 
 partition=build/partition/results/asap7/mma_partition/base
-top=build/eco/1.1/top/results/asap7/tubeworm_mma/base
-source=build/eco/1.1/src
-lefs=(build/platform/asap7/lef/*.lef "$partition/mma_partition.lef")
+top=build/top/results/asap7/tubeworm_mma/base
 
 # Layout stage by stage, so that the stage record of a run that stops can resume it. Once
 # a stage has failed, no later stage is started, the top's included. The partition's
@@ -47,15 +44,14 @@ layout() {
 layout partition synth place cts route eco views
 background_step partition_signoff signoff_pass mma_partition signoff/mma_partition.toml -j 2 --record
 layout top synth place cts route eco post-route final
-layout eco top
 # The top's check levels reads the partition's sign-off report, which a running partition run
 # has emptied. In the run resumed at the top's post-route step, the top was judged first.
 wait_step partition_signoff
-step top_signoff signoff_pass tubeworm_mma-eco signoff/tubeworm_mma_eco.toml -j "$jobs" --record
+step top_signoff signoff_pass tubeworm_mma signoff/tubeworm_mma.toml -j "$jobs" --record
 
 # own checks on the results
-step flat_timing scripts/check_flat_timing.py --top build/signoff/tubeworm_mma-eco
-step ir_sum scripts/check_ir_sum.py --top build/signoff/tubeworm_mma-eco
+step flat_timing scripts/check_flat_timing.py
+step ir_sum scripts/check_ir_sum.py
 step partition_floorplan openroad -python -exit scripts/check_floorplan.py --odb "$partition/6_final.odb" \
   --config flow/mma_partition/config.mk
 step top_floorplan openroad -python -exit scripts/check_floorplan.py --odb "$top/6_final.odb" \
@@ -65,15 +61,15 @@ step partition_scan_shift scripts/check_scan_shift.py --level partition --netlis
   --work build/scan_shift/final_partition
 step top_scan_shift scripts/check_scan_shift.py --level top --netlist "$top/6_final.v" \
   --partition-netlist "$partition/6_final.v" --work build/scan_shift/final_top
+# the platform copy exists only once the first layout stage has run
+lefs=(build/platform/asap7/lef/*.lef "$partition/mma_partition.lef")
 step pass_through_stages scripts/check_pass_through.py "$top/6_final.v" --lef "${lefs[@]}"
 step pass_through_fault tests/faults/pass_through.sh "$top/6_final.odb" "$partition/mma_partition.lef"
-step eco_tests_on_1.0 tests/faults/eco_tests_on_1.0.sh
-step reset_four_state scripts/check_reset_x.sh --rtl "$source/rtl" --work build/reset_x/release
-step broadcast_latency scripts/check_broadcast_latency.sh --rtl "$source/rtl" --work build/broadcast_latency/release
+step reset_four_state make check-reset
+step broadcast_latency make check-latency
 step partition_gds_repeat scripts/check_gds_repeat.sh mma_partition "$partition"
 step top_gds_repeat scripts/check_gds_repeat.sh tubeworm_mma "$top" PARTITION_VIEWS="$PWD/$partition"
 step gds_repeat_fault tests/faults/gds_repeat.sh mma_partition "$partition"
-step withdrawn_macro scripts/check_withdrawn.py "$source/rtl" build/platform/asap7 build/partition/results \
-  build/eco/1.1/top/results
+step withdrawn_macro make check-withdrawn
 
 finish_steps
