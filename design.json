@@ -58,6 +58,7 @@
       "+test=ordering",
       "+test=greset",
       "+test=apb",
+      "+test=preset",
       "+test=passthrough",
       "+test=errors",
       "+test=numerics",

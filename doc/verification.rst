@@ -32,6 +32,8 @@ responses, the ready outputs, and the pass-through timing.
      - ``grst_n`` alone with operations queued, running and LSU requests buffered; a 4-cycle pulse after a ``CTRL`` write; an operation offered as ``mi_ready`` first rises
    * - ``apb``
      - every register and reset value, unmapped offsets, ``CTRL`` effects, accesses during and in the first cycle after each reset, ``prst_n`` alone during traffic
+   * - ``preset``
+     - reads of ``STATUS``, ``OPCOUNT`` and ``ERRCOUNT`` cut by a ``prst_n`` pulse of three pclk cycles at 24 gclk phases against pclk, with the transfer dropped as ``prst_n`` falls or held until ``apb_pready``. The reset acts first one edge before or at the edge that takes the gclk acknowledge for a dropped transfer, and at or one edge after it for a held one. ``apb_prdata`` must stay 0 outside the last cycle of a read, and the next read must return the register's value
    * - ``passthrough``
      - two fclk cycles from input to output, data held while invalid, ``frst_n`` alone in mid-traffic and a transfer in the first cycle after it
    * - ``errors``
@@ -42,6 +44,11 @@ responses, the ready outputs, and the pass-through timing.
      - reads and writes to every bank, back-to-back and same-word sequences, traffic under matrix operations
    * - ``random``
      - constrained-random operations, rejections and LSU traffic
+
+In ``preset`` the gclk phase moves the acknowledge within a pclk cycle but never across a pclk
+edge, because gclk and pclk are locked at 8:1 in the testbench and the gclk end answers well
+within one pclk cycle. Every phase therefore gives the same edge order, and an uncut read takes
+four wait cycles at each of them.
 
 Coverage
 --------
@@ -163,8 +170,9 @@ simulation, the broadcast-latency probe and the withdrawn-macro search on every 
 Release 1.1
 -----------
 
-Release 1.1 saturates ``ERRCOUNT`` at 0xFFFF_FFFF and reads 0x5457_0204 from ``ID``. Its
-testbench and case generator are those of release 1.0 with ``eco/1.1/tests.patch`` applied,
+Release 1.1 saturates ``ERRCOUNT`` at 0xFFFF_FFFF and reads 0x5457_0204 from ``ID``. It is an
+ECO that has not been built, and its runs below were made at commit ``286f059``, the last at
+which CI ran them. Its testbench and case generator are those of release 1.0 with ``eco/1.1/tests.patch`` applied,
 and ``scripts/eco_source.py 1.1`` builds them with the patched RTL in ``build/eco/1.1/src``.
 The cases are generated again from the patched model, and each run names the folder of its
 case files with ``+cases=``. Only ``apb.hex``, ``errors.hex`` and ``workload.hex`` differ from

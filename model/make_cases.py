@@ -1279,8 +1279,13 @@ def passthrough():
     return program
 
 
+def preset():
+    # the pclk reset sweep is driven by the testbench itself
+    return Program("preset", 1212)
+
+
 BUILDERS = [workload, loada_mma, drain_phases, ordering, greset, apb, passthrough, errors, numerics, lsu,
-            random_mix]
+            random_mix, preset]
 
 
 def main():

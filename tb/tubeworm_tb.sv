@@ -31,6 +31,7 @@ module tubeworm_tb;
 
   // clocks, resets and sample strobes
   realtime gclk_period = 1.25;
+  realtime gclk_slip = 0.0;
   logic gclk = 1'b0;
   logic fclk = 1'b0;
   logic pclk = 1'b0;
@@ -152,6 +153,7 @@ module tubeworm_tb;
   // falling edge. A handshake seen at a sample point is taken at the next edge.
   initial begin
     real period_argument;
+    realtime slip;
     if ($value$plusargs("period_ns=%f", period_argument))
       gclk_period = period_argument;
     #0.37;
@@ -159,7 +161,9 @@ module tubeworm_tb;
       gclk = 1'b1;
       #(gclk_period / 2.0);
       gclk = 1'b0;
-      #(gclk_period / 2.0 - SAMPLE_LEAD);
+      slip = gclk_slip;
+      gclk_slip = 0.0;
+      #(gclk_period / 2.0 - SAMPLE_LEAD + slip);
       gsample = 1'b1;
       #(SAMPLE_LEAD);
       gsample = 1'b0;
@@ -1209,6 +1213,145 @@ module tubeworm_tb;
     run_to_end();
   endtask
 
+  // pclk reset across gclk register reads
+  localparam int PHASES = 24;
+
+  // prst_n falls after access-phase edge fall, the edge that ends the setup phase being edge 0, and
+  // is sampled low at the next three edges. Without keep the master drops the transfer as prst_n
+  // falls, with keep it holds psel and penable until pready.
+  task automatic cut_read(input logic [7:0] addr, input int fall, input bit keep, output logic [31:0] rdata,
+                          output logic error, output int waits);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    apb_pwdata = idle_junk ? $urandom() : apb_pwdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    rdata = 32'd0;
+    error = 1'b0;
+    waits = -1;
+    fork
+      begin
+        repeat (fall) @(negedge pclk);
+        prst_n = 1'b0;
+        if (!keep) begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+        repeat (3) @(negedge pclk);
+        prst_n = 1'b1;
+      end
+      begin
+        for (int count = 0; waits < 0; count++) begin
+          @(posedge psample);
+          if (apb_psel !== 1'b1)
+            break;
+          if (apb_pready === 1'b1) begin
+            waits = count;
+            rdata = apb_prdata;
+            error = apb_pslverr;
+          end else if (count >= 400) begin
+            fail($sformatf("APB read of offset %02h held through a pclk reset not complete after %0d cycles", addr,
+                           count));
+            break;
+          end
+        end
+        if (waits >= 0) begin
+          @(negedge pclk);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+        end
+      end
+    join
+    if (idle_junk) begin
+      apb_pwrite = 1'($urandom());
+      apb_paddr = 8'($urandom());
+      apb_pwdata = $urandom();
+    end
+  endtask
+
+  task automatic test_preset();
+    logic [7:0] offset;
+    logic [31:0] expected;
+    logic [31:0] data;
+    logic error;
+    int answer;
+    int waits;
+    int fall;
+    bit keep;
+    string name;
+    string what;
+    int pulses = 0;
+
+    // counters away from 0, so that a stale read shows
+    for (int count = 0; count < 3; count++)
+      push_bench_op(2'd3, 1'b0, 1'b0, 11'd0, 7'd0, 10'd1, 1'b1);
+    wait_ops_idle();
+    apb_write(REG_ERRCOUNT, 32'h5A5A_0F0F, "ERRCOUNT write before the pclk resets");
+    errcount_model = 32'h5A5A_0F0F;
+
+    for (int phase = 0; phase < PHASES; phase++) begin
+      // one longer gclk low phase moves gclk against pclk
+      if (phase != 0)
+        gclk_slip = gclk_period / PHASES;
+      repeat (2) @(negedge pclk);
+
+      for (int index = 0; index < 3; index++) begin
+        case (index)
+          0: begin
+            offset = REG_STATUS;
+            expected = 32'h0000_0300;
+            name = "STATUS";
+          end
+          1: begin
+            offset = REG_OPCOUNT;
+            expected = opcount_model;
+            name = "OPCOUNT";
+          end
+          default: begin
+            offset = REG_ERRCOUNT;
+            expected = errcount_model;
+            name = "ERRCOUNT";
+          end
+        endcase
+
+        // an uncut read ends after answer wait cycles, so access-phase edge answer takes the acknowledge
+        apb_access(1'b0, offset, 32'd0, data, error, answer);
+        if (error !== 1'b0 || data !== expected)
+          fail($sformatf("%s at gclk phase %0d: %08h (pslverr %b), expected %08h", name, phase, data, error,
+                         expected));
+        if (answer < 4) begin
+          fail($sformatf("bench: %s read took %0d wait cycles, too few to place the pclk reset", name, answer));
+          continue;
+        end
+
+        // the reset acts first one edge before and at that edge with the transfer dropped, and at and
+        // one edge after it with the transfer held. A later drop is left out, because the block, not
+        // yet in reset, then serves a transfer that the master has already abandoned.
+        for (int trial = 0; trial < 4; trial++) begin
+          keep = trial >= 2;
+          fall = answer - 4 + trial % 2 + trial / 2;
+          what = $sformatf("%s at gclk phase %0d, prst_n falling after access edge %0d, transfer %s", name, phase,
+                           fall, keep ? "held" : "dropped");
+          cut_read(offset, fall, keep, data, error, waits);
+          pulses = pulses + 1;
+          if (trial == 2 && waits >= 0 && waits <= answer)
+            fail($sformatf("bench: %s: the read ended after %0d wait cycles, before the reset acted", what, waits));
+          if (trial == 3 && waits != answer)
+            fail($sformatf("bench: %s: the read ended after %0d wait cycles, expected %0d", what, waits, answer));
+          if (keep && waits >= 0 && error === 1'b0 && data !== expected)
+            fail($sformatf("%s: read gave %08h, expected %08h", what, data, expected));
+          repeat (2) @(negedge pclk);
+          apb_read(offset, expected, $sformatf("%s, next read", what));
+        end
+      end
+    end
+    $display("INFO %0d reads with a prst_n pulse over %0d gclk phases", pulses, PHASES);
+    run_to_end();
+  endtask
+
   // pass-through
   task automatic test_passthrough();
     int mark;
@@ -1266,6 +1409,7 @@ module tubeworm_tb;
       "workload": test_workload();
       "greset": test_greset();
       "apb": test_apb();
+      "preset": test_preset();
       "passthrough": test_passthrough();
       "errors": test_errors();
       "loada_mma", "drain_phases", "ordering", "numerics", "lsu", "random": run_to_end();
