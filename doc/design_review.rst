@@ -90,7 +90,7 @@ finding, and the status of that test is kept in the runs table.
      - The top's IR check is given no current for the partitions, whose cells and register-bank macros draw most of the power, so both levels can pass while the real drop at a partition exceeds 3%.
      - serious
      - The top's drop analysis takes each partition's power from its own sign-off run, its macros included, as a load at its M5 pins, and the project's IR sum fails if that figure is missing.
-     - not run yet: top ir check and the project's IR sum across levels
+     - top IR check of run T28 and the IR sum of runs P17 and T28
 
 Release 1.0 findings
 --------------------

@@ -49,7 +49,7 @@ The instance counts include the macros. The release runs of ``signoff`` were mad
 hand-off files. ORFS writes the GDS again whenever its finish target is called, and KLayout
 stamps the library and each structure with the time of writing, so release 1.0's hand-off GDS
 differs in bytes from the one that its sign-off run judged, while the netlists are identical.
-From release 1.1 on, the finish targets zero those dates (``scripts/gds_stable.py``), so a GDS
+From release 1.0.1 on, the finish targets zero those dates (``scripts/gds_stable.py``), so a GDS
 written again from one database has the same bytes, and each hand-off folder carries a
 ``SHA256SUMS`` list. ``scripts/check_gds_repeat.sh`` streams a level twice and compares the
 bytes.
@@ -57,13 +57,9 @@ bytes.
 Release 1.1
 -----------
 
-``make handoff-eco`` writes release 1.1's hand-off into ``build/handoff/1.1/LEVEL/``. Its
-partition is release 1.0's: the same database, views and GDS, which the checksum lists show.
-Its top is the ECO's, with the same outline, pins, macro placement and clock tree as release
-1.0, so the macro table and the broadcast latency below hold for both releases. The views
-that change are the top's netlist, SPEF, Liberty and GDS. Software sees the change only in
-``ID`` and ``ERRCOUNT``, as the integration notes describe. The hand-off of release 1.1 has not
-been built yet.
+Release 1.1 is an ECO on release 1.0's top that has not been built. At commit ``286f059``,
+``make handoff-eco`` writes its hand-off into ``build/handoff/1.1/LEVEL/``, with release 1.0's
+partition and the ECO's top.
 
 Macro placement
 ---------------

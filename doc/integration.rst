@@ -454,14 +454,14 @@ synchronously. No port accepts a transfer while the logic behind it is in reset.
    * - ``grst_n``
      - 3 gclk cycles
      - Queued and running operations are dropped without completion and buffered LSU requests without response. ``mi_ready``, ``lsu_req_ready``, ``mc_valid`` and ``lsu_rsp_valid`` are 0, and the counters clear. APB access to ``STATUS``, ``OPCOUNT`` and ``ERRCOUNT`` completes in its first cycle with ``apb_pslverr`` and has no effect.
-     - The internal reset lasts at least 32 gclk cycles after the synchronized ``grst_n`` rises. ``mi_ready`` and ``lsu_req_ready`` can rise only after the APB block has copied ``CTRL`` to gclk, which needs pclk running and out of reset.
+     - The internal reset lasts at least 32 gclk cycles after the synchronized ``grst_n`` rises. ``mi_ready`` and ``lsu_req_ready`` can rise only after the APB block has copied ``CTRL`` to gclk, which needs pclk running and out of reset. pclk must run from ``grst_n`` falling until 40 gclk cycles after it rises, so that the APB block sees the reset and copies ``CTRL`` again.
    * - ``prst_n``
      - 3 pclk cycles
      - The APB registers take their reset values. Matrix and LSU traffic go on with the gclk copy of ``CTRL`` unchanged.
      - ``CTRL``, now at its reset value (``ISSUE_EN`` and ``LSU_EN`` set), is copied to gclk again.
    * - ``frst_n``
      - 3 fclk cycles
-     - Both pass-through stages clear. ``tfb_in_valid`` is ignored and ``tfb_out_valid`` is 0.
+     - Both pass-through stages clear their valid bits but not their data registers. ``tfb_in_valid`` is ignored and ``tfb_out_valid`` is 0.
      - Valid data appears at ``tfb_out_*`` two fclk cycles after it is taken in.
 
 The copy of ``CTRL`` to gclk is made once both gclk and pclk are out of reset, whichever is
@@ -482,9 +482,9 @@ whether operations are queued or running, and ``ERRCOUNT`` counts rejected opera
 rules are those of the interface specification, sections Ordering and Shared memory
 arbitration.
 
-Software can tell the releases apart by ``ID`` bits 15:8, the layout revision: ``ID`` reads
-0x5457_0104 in release 1.0 and 0x5457_0204 in release 1.1. In release 1.0 ``ERRCOUNT`` wraps from
-0xFFFF_FFFF to 0. In release 1.1 it holds at 0xFFFF_FFFF, and a write loads it in both.
+``ID`` reads 0x5457_0104 in releases 1.0 and 1.0.1, which software cannot tell apart. They
+differ only in ``apb_prdata`` in the cycle after a pclk reset that cuts a read, where no read
+ends, and in the hand-off constraints. ``ERRCOUNT`` wraps from 0xFFFF_FFFF to 0 in both.
 
 Routing layers and keep-outs
 ----------------------------
@@ -531,7 +531,7 @@ both modes set it.
    * - Item
      - Requirement
    * - clocks
-     - ``gclk`` at 1.25 ns, ``fclk`` at 1.0 ns and ``pclk`` at 10 ns, mutually asynchronous, with every clock at 10 ns in shift mode. Each chip clock is balanced so that its registers at the block's ports are clocked with the block's registers (section Clock insertion delay).
+     - ``gclk`` at 1.25 ns, ``fclk`` at 1.0 ns and ``pclk`` at 10 ns, mutually asynchronous, with every clock at 10 ns in shift mode. Each chip clock is balanced so that its registers at the block's ports are clocked with the block's registers (section Clock insertion delay). pclk must run through a gclk reset (section Resets). Otherwise pclk and fclk may be stopped between transfers, but a ``CTRL`` write is copied to gclk at a later pclk edge.
    * - resets
      - ``grst_n``, ``frst_n`` and ``prst_n`` held low for at least three cycles of their own clocks while the clocks run, and released in any order (section Resets).
    * - supply

@@ -105,10 +105,12 @@ Matrix issue and completion
      - 1
      - the operation was rejected and changed nothing
 
-The issue queue holds four operations. ``mi_ready`` is 1 while the queue has a free entry, the
-gclk domain is out of reset, the control values have arrived from the APB block since the last
-gclk reset, and ``CTRL.ISSUE_EN`` is 1. Fields that an operation does not use are ignored.
-``mc_tag`` and ``mc_error`` are 0 while ``mc_valid`` is 0.
+The issue queue holds four operations. At most 12 operations are accepted and not yet
+completed, four queued and eight started. ``mi_ready`` is 1 while the queue has a free entry,
+the gclk domain is out of reset, the control values have arrived from the APB block since the
+last gclk reset, and ``CTRL.ISSUE_EN`` is 1. An offer may be withdrawn or changed before it is
+accepted. Fields that an operation does not use are ignored. ``mc_tag`` and ``mc_error`` are 0
+while ``mc_valid`` is 0.
 
 Operations
 ----------
@@ -276,10 +278,13 @@ LSU port
      - 128
      - read data; zero in a write's response and while ``lsu_rsp_valid`` is 0
 
-The port buffers two requests. Every request gets exactly one response, in request order, no
-earlier than three cycles after its acceptance. A write's response is given once the word is
-written. ``lsu_req_ready`` is 0 while the buffer is full, while the gclk domain is in reset,
-until the control values have arrived after a gclk reset, and while ``CTRL.LSU_EN`` is 0.
+The port buffers two requests, and at most four requests are accepted and not yet answered,
+counting the one whose response is on the port. Every request gets exactly one response, in
+request order, no earlier than three cycles after its acceptance. No bound is promised on how
+long a request waits for its bank behind the broadcast and the drain. A write's response is
+given once the word is written. ``lsu_req_ready`` is 0 while the buffer is full, while the gclk
+domain is in reset, until the control values have arrived after a gclk reset, and while
+``CTRL.LSU_EN`` is 0. A request may be withdrawn or changed before it is accepted.
 
 APB registers
 -------------
@@ -302,8 +307,8 @@ of a read.
      - ``ID``
      - RO
      - pclk
-     - 0x5457_0204
-     - bits 7:0 hold ``LANES``, bits 15:8 the layout revision (0x02 in release 1.1, 0x01 in release 1.0), bits 31:16 read 0x5457
+     - 0x5457_0104
+     - bits 7:0 hold ``LANES``, bits 15:8 the revision (0x01), bits 31:16 read 0x5457
    * - 0x04
      - ``CTRL``
      - RW
@@ -315,7 +320,7 @@ of a read.
      - RO
      - gclk
      - 0x0000_0000 before the first copy
-     - bit 0 busy (an operation is queued or not yet completed), bits 6:4 queued operations, bit 8 ``ISSUE_EN`` and bit 9 ``LSU_EN`` as the gclk copy holds them
+     - bit 0 busy (an operation is queued or not yet completed), bits 6:4 queued operations, bit 8 ``ISSUE_EN`` and bit 9 ``LSU_EN`` as the gclk copy holds them; other bits read 0
    * - 0x0C
      - ``OPCOUNT``
      - RO
@@ -327,18 +332,20 @@ of a read.
      - RW
      - gclk
      - 0
-     - completions with ``mc_error`` since the last gclk reset, held at 0xFFFF_FFFF once it gets there; a write loads the written value, from which counting goes on
+     - completions with ``mc_error`` since the last gclk reset, modulo 2^32; a write loads the written value, from which counting goes on. An error that completes while a write takes effect is counted before or after the write, and the order is free.
 
-Other offsets read 0 and complete with ``apb_pslverr``; a write to them has no effect.
+Other offsets read 0 and complete with ``apb_pslverr``; a write to them has no effect. A write
+to ``ID``, ``STATUS`` or ``OPCOUNT`` completes without ``apb_pslverr`` and has no effect.
 
-Release 1.0 differs in two fields. Its ``ID`` reads 0x5457_0104, and its ``ERRCOUNT`` wraps
-from 0xFFFF_FFFF to 0 on the next error instead of saturating. ``OPCOUNT`` wraps in both
-releases.
+Release 1.1, a change to these two registers prepared as an ECO and not built, reads
+0x5457_0204 in ``ID`` and holds ``ERRCOUNT`` at 0xFFFF_FFFF instead of wrapping.
 
 Access to ``ID`` and ``CTRL`` completes in the access phase's first cycle. A ``CTRL`` write
-changes the pclk register at once and is then copied to gclk, which takes effect a few gclk
-cycles later. Access to ``STATUS``, ``OPCOUNT`` and ``ERRCOUNT`` crosses to gclk by a
-handshake and holds ``apb_pready`` at 0 for several pclk cycles. While the pclk side sees the
+changes the pclk register at once and is then copied to gclk, which takes effect in gclk at
+most 1 pclk and 4 gclk cycles after the access ends, or at most 6 pclk and 4 gclk cycles after
+it when another handshake is under way. A write during a gclk reset takes effect with the copy
+after the reset. Access to ``STATUS``, ``OPCOUNT`` and ``ERRCOUNT`` crosses to gclk by a
+handshake and holds ``apb_pready`` at 0 for 4 to 14 pclk cycles. While the pclk side sees the
 gclk domain in reset, such an access completes in its first cycle with ``apb_pslverr`` and has
 no effect. An access whose handshake is cut by a gclk reset also ends with ``apb_pslverr``,
 and a write then may or may not have taken effect.
@@ -354,11 +361,11 @@ No port accepts a transfer while the logic behind it is in reset.
    * - Reset
      - Effect
    * - ``grst_n`` alone
-     - Queued and running operations are dropped without completion, buffered LSU requests without response. ``mi_ready`` and ``lsu_req_ready`` fall, ``mc_valid`` and ``lsu_rsp_valid`` are 0, counters clear. The internal reset lasts at least 32 gclk cycles after the synchronized ``grst_n`` rises, so the pclk side always sees it. Memory words that a dropped operation or request was writing are undefined; all others keep their contents. After the reset the APB block copies ``CTRL`` to gclk again, and only then can ``mi_ready`` and ``lsu_req_ready`` rise.
+     - Queued and running operations are dropped without completion, buffered LSU requests without response. ``mi_ready`` and ``lsu_req_ready`` fall, ``mc_valid`` and ``lsu_rsp_valid`` are 0, counters clear. The internal reset lasts at least 32 gclk cycles after the synchronized ``grst_n`` rises, so the pclk side sees it while pclk runs. Memory words that a dropped operation or request was writing are undefined; all others keep their contents. After the reset the APB block copies ``CTRL`` to gclk again, and only then can ``mi_ready`` and ``lsu_req_ready`` rise. With pclk running and out of reset, ``CTRL`` is copied, and the readies can rise, at most 39 gclk and 3 pclk cycles after ``grst_n`` rises.
    * - ``prst_n`` alone
-     - The APB registers take their reset values and the handshake ends on both sides are held in reset. Matrix and LSU traffic go on with the gclk copy of ``CTRL`` unchanged until pclk leaves reset. Then ``CTRL`` (now its reset value) is copied to gclk again.
+     - The APB registers take their reset values and the handshake ends on both sides are held in reset. Matrix and LSU traffic go on with the gclk copy of ``CTRL`` unchanged until pclk leaves reset. Then ``CTRL`` (now its reset value) is copied to gclk again. A transfer under way when ``prst_n`` falls may still end, with ``apb_pready`` and its read data, at any of the first three pclk edges after the fall. Transfers are taken from the third pclk edge after ``prst_n`` rises.
    * - ``frst_n`` alone
-     - Both pass-through stages clear. ``tfb_in_valid`` is ignored and ``tfb_out_valid`` is 0 while fclk is in reset.
+     - Both pass-through stages clear their valid bits but not their data registers. A transfer in stage 1 when the reset takes effect is dropped, and its data can still reach ``tfb_out_data``. ``tfb_in_valid`` is ignored and ``tfb_out_valid`` is 0 while fclk is in reset. ``tfb_in_valid`` is taken from the third fclk edge after ``frst_n`` rises.
 
 The copy of ``CTRL`` to gclk is made after either domain leaves reset, once both handshake ends
 are out of reset, and after every ``CTRL`` write.

@@ -469,13 +469,17 @@ Release 1.1 ECO
 Release 1.1 changes two APB registers and nothing else: ``ERRCOUNT`` saturates at
 0xFFFF_FFFF, and ``ID`` bits 15:8 carry the layout revision (0x02). The change is carried into
 release 1.0's routed top by a functional ECO, so the partition, the outline, the pins, the
-placement and the clock tree of release 1.0 stay as they are.
+placement and the clock tree of release 1.0 stay as they are. The ECO has not been built.
 
-Release 1.0 stays buildable. Its RTL, flow scripts, constraints, models and stage scripts are
-listed with their SHA-256 digests in ``eco/1.0.sha256`` (commit ``e58bc05``), and ``make
-frozen`` fails on a changed, added or missing file. The RTL and testbench changes of 1.1 are
-the patches ``eco/1.1/rtl.patch`` and ``eco/1.1/tests.patch``, which ``make eco-source`` applies
-to a copy in ``build/eco/1.1/src`` before it generates the cases again from the patched model.
+The ECO's scripts run at commit ``286f059``, where ``make signoff`` lays out release 1.0 and
+the ECO on its top. There, release 1.0's RTL, flow scripts, constraints, models and stage
+scripts are listed with their SHA-256 digests in ``eco/1.0.sha256`` (commit ``e58bc05``), and
+``make frozen`` fails on a changed, added or missing file. The RTL and testbench changes of 1.1
+are the patches ``eco/1.1/rtl.patch`` and ``eco/1.1/tests.patch``, which ``make eco-source``
+applies to a copy in ``build/eco/1.1/src`` before it generates the cases again from the patched
+model. Later commits change ``rtl/`` and the top's flow for release 1.0.1, which is laid out
+anew, so the scripts, patches and ``signoff/tubeworm_mma_eco.toml`` stay in the tree outside
+the build and CI.
 
 .. list-table::
    :header-rows: 1
