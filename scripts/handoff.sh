@@ -1,7 +1,9 @@
 #!/bin/bash
 # Hand-off views of both levels into build/handoff/LEVEL, with a list of what each file is
 # and the commit that made it; every view is read back once. The levels must be built
-# (make partition-views top-views); RUN names the run in the list, and LEVELS may name one level.
+# (make partition-views top-views) and signed off, since the read-back compares the port
+# paths with the typical corner of each level's sign-off run in build/signoff; RUN names the
+# run in the list, and LEVELS may name one level.
 # PARTITION_WORK and TOP_WORK name other build folders, such as the top of an ECO release, and
 # HANDOFF_ROOT another output folder.
 set -euo pipefail
@@ -69,6 +71,7 @@ for level in ${LEVELS:-mma_partition tubeworm_mma}; do
   HANDOFF_LEVEL=$level HANDOFF_FOLDER=$out sta -no_init -no_splash -exit scripts/handoff_readback.tcl
   for mode in func shift; do
     HANDOFF_LEVEL=$level HANDOFF_FOLDER=$out HANDOFF_CELL_LIBS="$level_libs" HANDOFF_MODE=$mode \
+      HANDOFF_SIGNOFF=build/signoff/$level HANDOFF_CORNER=TT \
       sta -no_init -no_splash -exit scripts/handoff_readback.tcl
   done
   $PYTHON_EXE scripts/handoff_gds.py $out/$level.gds $level $gds_cells

@@ -31,3 +31,62 @@ if {$clocks == 0 || $paths == 0} {
   exit 1
 }
 puts "handoff: $level, $mode: $clocks clocks, [llength [get_cells *]] instances"
+
+# Output port paths against the sign-off run at the same corner: the budgets count from the
+# register nearest the mean clock arrival, so a file that counts them from the clock port
+# shows the insertion delay in every slack. Functional mode only, because with scan_en held
+# at 1 this session cuts the scan flops' clock-to-output arcs and times no output port.
+if {$mode ne "func"} {
+  puts "handoff: $level, $mode: port slack not compared with sign-off"
+  exit 0
+}
+set signoff_folder $env(HANDOFF_SIGNOFF)/timing/$mode/$env(HANDOFF_CORNER)
+set facts [glob -nocomplain $signoff_folder/*.tsv]
+if {![llength $facts]} {
+  puts "handoff: no sign-off timing facts in $signoff_folder"
+  exit 1
+}
+set signed {}
+foreach file $facts {
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    lassign [split $line \t] kind side role port slack pin
+    if {$kind eq "slack" && $side eq "max" && $port eq "1"} {
+      dict set signed $pin $slack
+    }
+  }
+  close $handle
+}
+
+set tolerance 0.010
+set compared 0
+set worst_difference 0.0
+set worst_port ""
+foreach port [get_ports -quiet [all_outputs]] {
+  set name [get_full_name $port]
+  if {![dict exists $signed $name]} {
+    continue
+  }
+  set path [find_timing_paths -to $port -path_delay max]
+  if {![llength $path]} {
+    puts "handoff: $name is timed in the sign-off run but not in the hand-off files"
+    exit 1
+  }
+  set slack [expr {[$path slack] * 1e9}]
+  set difference [expr {abs($slack - [dict get $signed $name])}]
+  incr compared
+  if {$difference >= $worst_difference} {
+    set worst_difference $difference
+    set worst_port "$name [format %.4f $slack] ns against [dict get $signed $name] ns"
+  }
+}
+if {$compared == 0} {
+  puts "handoff: no output port of $level.$mode.sdc is timed in $signoff_folder"
+  exit 1
+}
+puts "handoff: $level, $mode: $compared output ports against sign-off, widest difference\
+  [format %.4f $worst_difference] ns ($worst_port)"
+if {$worst_difference > $tolerance} {
+  puts "handoff: port slack differs from the sign-off run by more than $tolerance ns"
+  exit 1
+}

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # deliberate test bug: the hand-off read-back must fail a Liberty view cut short, constraints
-# that define no clock, a GDS without the expected top cell and one with a wrong macro
-# count. Needs the partition's views in build/handoff (LEVELS=mma_partition scripts/handoff.sh).
+# that define no clock, constraints whose port delays count from the clock port, a GDS without
+# the expected top cell and one with a wrong macro count. Needs the partition's views in
+# build/handoff (LEVELS=mma_partition scripts/handoff.sh) and its sign-off run.
 # Run from the project root: tests/faults/handoff.sh
 set -euo pipefail
 
@@ -18,7 +19,7 @@ readback() {
   HANDOFF_LEVEL=mma_partition HANDOFF_FOLDER=$1 sta -no_init -no_splash -exit scripts/handoff_readback.tcl > $1.log 2>&1 &&
   for mode in func shift; do
     HANDOFF_LEVEL=mma_partition HANDOFF_FOLDER=$1 HANDOFF_CELL_LIBS="$libs" HANDOFF_MODE=$mode \
-      sta -no_init -no_splash -exit scripts/handoff_readback.tcl >> $1.log 2>&1 || return 1
+      HANDOFF_SIGNOFF=build/signoff/mma_partition HANDOFF_CORNER=TT sta -no_init -no_splash -exit scripts/handoff_readback.tcl >> $1.log 2>&1 || return 1
   done
 }
 
@@ -35,7 +36,14 @@ head -c 2000 $views/mma_partition_fast.lib > $work/short_lib/mma_partition_fast.
 cp -r $views $work/no_clock
 grep -v "create_clock" $views/mma_partition.shift.sdc > $work/no_clock/mma_partition.shift.sdc
 failed=0
-for case in short_lib no_clock; do
+# the delays as written before the tree was marked as built, without their reference pins
+cp -r $views $work/port_clock
+sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $views/mma_partition.func.sdc > $work/port_clock/mma_partition.func.sdc
+if cmp -s $views/mma_partition.func.sdc $work/port_clock/mma_partition.func.sdc; then
+  echo "the hand-off constraints hold no reference pin to take out"
+  exit 1
+fi
+for case in short_lib no_clock port_clock; do
   if readback $work/$case; then
     echo "read-back passed the bad case $case"
     failed=1
