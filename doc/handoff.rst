@@ -22,15 +22,20 @@ handoff`` builds both levels and writes their views into ``build/handoff/LEVEL/`
    * - ``LEVEL.spef``
      - parasitics; the platform has one extraction rule set, so there is one extraction corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - constraints of each mode, resolved on the final layout with propagated clocks
+     - constraints of each mode, resolved on the final layout with propagated clocks; port delays count from the register nearest the mean clock arrival (``-reference_pin``)
 
 Every view is read back once before the target ends: the Liberty, netlist, SPEF and SDC
 files in OpenSTA (each mode's constraints must give clocks and timed paths) and the GDS in
 KLayout. The top cell and, in the top, the partition must hold shapes, and the top must place
 the partition four times and the ``fakeram_256x64`` sixteen times, and the partition its four
-``fakeregfile_64x64``. The memory cells stay empty, because the kit gives them no layout. A view that is missing, empty or unreadable
-fails the target. The target was run in the clean clone that had built runs P17 and T28, on commit
-``e58bc05``, and took 15 minutes with the levels already built. Every view was read back:
+``fakeregfile_64x64``. The memory cells stay empty, because the kit gives them no layout. In
+functional mode the worst setup slack of every output port, timed with the hand-off netlist,
+SPEF and SDC at TT, must be within 10 ps of the level's sign-off run at its typical corner, so
+the level must be signed off first. A view that is missing, empty or unreadable fails the
+target. For release 1.0 the target was run in the clean clone that had built runs P17 and T28, on
+commit ``e58bc05``, and took 15 minutes with the levels already built. Its SDC files count the
+port delays from the clock ports, and its read-back did not yet compare slacks. Every view was
+read back:
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +58,10 @@ From release 1.0.1 on, the finish targets zero those dates (``scripts/gds_stable
 written again from one database has the same bytes, and each hand-off folder carries a
 ``SHA256SUMS`` list. ``scripts/check_gds_repeat.sh`` streams a level twice and compares the
 bytes.
+
+Release 1.0.1's partition hand-off was built from run P19 with ``LEVELS=mma_partition``: 32,961
+instances, one clock, 144 GDS cells, and 36 output ports within 0.8 ps of the sign-off run. The
+top's hand-off of release 1.0.1 has not been built, because the top had not been signed off.
 
 Release 1.1
 -----------

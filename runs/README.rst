@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, T19, T19r, T20, T26, T27 and T28 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, P19, T19, T19r, T20, T26, T27 and T28 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -640,3 +640,25 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - 
      - 
      - r10-rebuild
+   * - P19
+     - mma_partition
+     - release 1.0.1 (the partition's inputs are release 1.0's), ``make`` stages of commit ``e58bc05`` at 14 threads, build folder then used by ``make signoff`` of commit ``4d5fe2e``: every figure of P17 again (detailed route 12,438 to 0 in the same 8 passes, 1 h 30 min beside a CI run); sign-off run ends SIGNOFF PASS, 26 passed
+     - +7.1
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 32,957
+     - 4,359.3
+     - r12-release-1.0.1
+   * - T31
+     - tubeworm_mma
+     - new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells and 1,326 nets routed again, under way when this was written; post-route step, finish and sign-off not reached
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router, detailed route)
+     - 
+     - 
+     - r12-release-1.0.1

@@ -18,8 +18,13 @@ stage record on commit `e58bc05`, which changed the top's post-route step and th
 sign-off runs. The stages before that step have the same inputs on both commits, so the
 results are those that `e58bc05` builds. A second build of the same files on another machine,
 also at 14 threads, gave the partition's figures exactly but not the top's (see the notes
-below the table), so the top's figures are given as the range of the two runs. Release 1.1,
-an ECO on release 1.0's routed top, is not signed off yet (see Release 1.1 below).
+below the table), so the top's figures are given as the range of the two runs.
+
+Release 1.0.1, the design on `main`, mends four faults of release 1.0 and is laid out anew
+(see Release 1.0.1 below). Its partition (run P19) repeats P17 exactly and ends `SIGNOFF PASS`.
+Its top (run T31) was in its repair stage when this was written, after a detailed route from
+13,974 to 0 violations in six passes, so release 1.0.1 is not signed off, and the table gives
+release 1.0's figures.
 
 | Target | Measured | Run |
 |---|---|---|
@@ -67,8 +72,7 @@ repeat only within the range above, and each release is judged by its own sign-o
 
 ## Release 1.0
 
-Release 1.0 is the design of commit `e58bc05`. Later commits on `main` leave the files that
-build its layout unchanged, which `make frozen` checks, and add release 1.1 beside it. Its sign-off is the `make signoff` run of runs P17 and T28 described above,
+Release 1.0 is the design of commit `e58bc05`. Its sign-off is the `make signoff` run of runs P17 and T28 described above,
 recorded in `runs/p17-t27-make-signoff.rst`, and `signoff/pending` lists nothing for either
 level. `make handoff` builds the hand-off views of both levels from it, as `doc/handoff.rst`
 describes, and the integration notes in `doc/integration.rst` give the figures of the same run.
@@ -82,6 +86,35 @@ Every timing, power and IR figure that involves the SRAMs or register files rest
 typical-only views, derated by 10%, and is an estimate. The thinnest margin is the top's hold
 at FF, 0.06 ps.
 
+Release 1.0 has four faults, which release 1.0.1 mends. A pclk reset that cuts a read of
+`STATUS`, `OPCOUNT` or `ERRCOUNT` can leave the register's value on `apb_prdata` for one cycle
+in which no read ends. Its hand-off SDC counts every port budget from the clock port instead of
+the register nearest the mean clock arrival, so a gclk output timed with it keeps about 100 ps
+of the margin that sign-off gave. `make signoff` from an empty build folder fails its
+pass-through check, because the LEF list was formed before the platform copy existed. The
+top's legalization bound, `-max_displacement {1500 300}` in microns, is wider than the outline
+and bounds nothing, against the 50 um that its comment states.
+
+## Release 1.0.1
+
+Release 1.0.1 is release 1.0 with those four faults mended, and nothing else changed: the
+APB read data is 0 while the pclk side is in reset (`rtl/top/tw_apb.sv`), the hand-off session
+marks the tree as built before it reads the constraints (`flow/handoff.tcl`), the LEF list of
+the pass-through check is formed at its step (`scripts/signoff.sh`), and the top's bound is
+`{50 50}` um, which the floorplan check holds. Ports, registers, `ID` (0x5457_0104), the
+partition's files and the outline are those of release 1.0. Three of the mends have a check
+that fails on release 1.0 and passes on 1.0.1. The fourth is shown by the pass-through step of
+a `make signoff` from an empty build folder, which T31 had not reached when this was written.
+
+| Item | Result | Run or check |
+|---|---|---|
+| testbench run `preset`: reads cut by a three-cycle `prst_n` pulse at 24 gclk phases | passes on the RTL; on release 1.0's RTL 144 of 288 pulses leave the register's value on `apb_prdata` | `signoff run --only lock,design,bench`; `r12-release-1.0.1` |
+| hand-off read-back against the sign-off run's output port slack at TT | partition: 36 ports, widest difference 0.8 ps; 218 ps (`res_data[0]`) on the SDC written as release 1.0's was, which fails | `scripts/handoff.sh`, `tests/faults/handoff.sh`, P19 |
+| legalization bound of the top | -max_displacement 925 sites and 185 rows (50 um); largest move 36.8 um; the floorplan check fails the old setting | T31 placement, `tests/faults/check_top_floorplan.sh` |
+| partition layout and sign-off | every figure of P17 (detailed route 12,438 to 0 in the same 8 passes, setup +7.1 ps, hold +0.8 ps, 29.11 mW); `SIGNOFF PASS mma_partition: 26 passed`, and with `--release` on its hand-off files `28 passed` | P19 |
+| top layout and sign-off | new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells and 1,326 nets routed again, under way when this was written; post-route step, finish and sign-off not reached | T31 |
+| pass-through check from an empty build folder | not reached: the step runs after the top's sign-off | T31 |
+
 ## Release 1.1
 
 Release 1.1 changes two APB registers, as the APB register section of `doc/interface.rst`
@@ -93,10 +126,11 @@ sites and routes only their nets, as the plan's section on the release 1.1 ECO d
 the partition is release 1.0's, views and GDS included. `signoff/tubeworm_mma_eco.toml` judges
 the result with the top's limits and a `[frozen]` table against release 1.0's final database.
 
-Release 1.1 is not signed off, and its ECO has not been run on a release 1.0 database. The
-database of run T28 was in a build folder that no longer exists, and the rebuild T29 did not
-close (see above), so the ECO waits for a rebuild of release 1.0 that passes its sign-off. What
-has run:
+Release 1.1 is not built. Its ECO has not been run on a release 1.0 database, because the
+database of run T28 was in a build folder that no longer exists and the rebuild T29 did not
+close. Its scripts, patches and configuration stay in `eco/`, `scripts/` and `signoff/`, outside
+the build and CI, and run at commit `286f059`, where `make signoff` lays out release 1.0 and the
+ECO on its top. What has run:
 
 | Item | Result | Record |
 |---|---|---|
@@ -110,8 +144,9 @@ has run:
 
 | Release | Commands | Result |
 |---|---|---|
-| 1.0 | `make partition-views top-views`, then `make handoff` | release 1.0's layout of both levels and its hand-off in `build/handoff`; `make frozen` shows that the files it is built from are those of commit `e58bc05`. The partition repeats exactly, and the top is a new sample that must pass its own sign-off (`signoff run signoff/tubeworm_mma.toml`) |
-| 1.1 | `make signoff`, then `make handoff-eco` | release 1.0's layout (skipped where the build folder has it), the ECO of 1.1 on its top, the sign-off runs and own checks, and the hand-off in `build/handoff/1.1` |
+| 1.0 | `git checkout e58bc05`, `make signoff`, then `make handoff` | release 1.0's layout of both levels, its sign-off runs and own checks, and its hand-off in `build/handoff`. The partition repeats exactly, and the top is a new sample that must pass its own sign-off |
+| 1.0.1 | `make signoff`, then `make handoff` on `main` | the same for release 1.0.1. The partition's stages have the same inputs as release 1.0's, so a build folder of either serves both |
+| 1.1 | `git checkout 286f059`, `make signoff`, then `make handoff-eco` | release 1.0's layout, the ECO of 1.1 on its top, the sign-off runs and own checks, and the hand-off in `build/handoff/1.1` |
 
 ## Documents
 
@@ -127,9 +162,11 @@ has run:
 
 ## RTL freeze
 
-The RTL of release 1.0 is frozen at commit `b800cc8`, the last one that changed `rtl/`, and
-`rtl/` is not changed after it. The RTL of release 1.1 is `rtl/` with `eco/1.1/rtl.patch`
-applied, from commit `8bd789d`, for the two register changes of that release. The outline derived
+The RTL of release 1.0 is frozen at commit `b800cc8`. Release 1.0.1 changes one term of
+`rtl/top/tw_apb.sv` at commit `4d63b0a`, for the read data that a pclk reset left on the bus,
+which the testbench run `preset` shows failing. The RTL of release 1.1 is release 1.0's `rtl/`
+with `eco/1.1/rtl.patch` applied, from commit `8bd789d`, for the two register changes of that
+release. The outline derived
 from the floorplan stack is fixed with it: 323.632 um wide and 208.08 um high, a ratio of
 1.555:1. From here on an RTL change needs a reason from a report, a review or a failing test.
 
@@ -144,15 +181,13 @@ The test command, which CI runs on every landing:
 
     make check
 
-It runs the model's self-test, checks that the generated cases are current and that release
-1.0's layout files are unchanged, builds release 1.1's patched sources, runs `signoff run
---only lock,design,bench,coverage,mutants` on both levels and on release 1.1's top, takes the partition through
+It runs the model's self-test, checks that the generated cases are current, runs `signoff run
+--only lock,design,bench,coverage,mutants` on both levels, takes the partition through
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
 --early` on both levels, the scan shift simulation of the placed partition, the
 broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
-ends with a line 'N passed, M failed'. A run from a clean checkout with an empty HOME took 13
-minutes (763 s, 18 passed, 0 failed) on commit `31771ea`, beside layout
-runs of release 1.0 and of the ECO trial.
+ends with a line 'N passed, M failed'. A run from a clean checkout with an empty HOME took 61 minutes (15 passed, 0 failed) on commit
+`e44a984`, beside the layout of run T31 at 14 threads; alone it takes about 13 minutes.
 
 | Target | Result |
 |---|---|
@@ -164,12 +199,7 @@ runs of release 1.0 and of the ECO trial.
 | `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers clock leaf ends over 60 ps at TT, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a list of the files and the commit that made them; every view is read back once |
 | `make check` | everything CI runs |
-| `make frozen` | fails when a file that builds release 1.0 differs from the digests of commit `e58bc05` in `eco/1.0.sha256`, and shows the check failing on a changed, an added and a missing file |
-| `make release-1.0` | release 1.0's routed top and the partition's views, built when the build folder has no final top database |
-| `make eco-source`, `make eco-synth`, `make eco-netlist` | release 1.1's patched sources in `build/eco/1.1/src`, their synthesized top, and the netlist patch against release 1.0's final top |
-| `make eco-top`, `make eco-views` | the ECO placed and routed on release 1.0's final top, finished to GDS, and its views |
-| `make handoff-eco` | the hand-off of release 1.1 in `build/handoff/1.1`: release 1.0's partition and the ECO's top |
-| `make signoff` | the partition and release 1.0's top from the committed files to GDS stage by stage, the ECO of release 1.1 on that top, `signoff run --record` on the partition beside the top's layout and then on the ECO's top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI, and a run that stops resumes from the stage record |
+| `make signoff` | both levels from the committed files to GDS stage by stage, `signoff run --record` on the partition beside the top's layout and then on the top, and every own check on the results (`scripts/signoff.sh`); hours, outside CI, and a run that stops resumes from the stage record |
 
 `runs/signoff.csv` is written by `signoff run --record`; the check `record` compares later runs
 with it.
