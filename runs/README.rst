@@ -653,12 +653,12 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - r12-release-1.0.1
    * - T31
      - tubeworm_mma
-     - new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells and 1,326 nets routed again, under way when this was written; post-route step, finish and sign-off not reached
+     - new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells, whose local route of 1,326 nets stopped at 4,459 violations (3,730 within x 100 to 220 um, y 60 to 140 um, the spine centre), followed by a full reroute that was under way when this was written; post-route step, finish and sign-off not reached
      - 
      - 
      - 
      - 0
-     - 0 (router, detailed route)
+     - 4,459 (router, repair stage)
      - 
      - 
      - r12-release-1.0.1

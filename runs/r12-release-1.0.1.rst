@@ -141,17 +141,24 @@ ran from synthesis.
      - 1 h 44 min
      - no overflow, 550,590 um, 57 repair buffers and 129 hold buffers; detailed route 13,974, 2,679, 1,883, 150, 1 and 0 violations in 1 h 30 min
    * - repair stage
-     - under way
-     - 186 new, moved or resized cells (41 slew buffers, hold repair at 184 endpoints), 354 nets on them and 972 nets with M1 or M2 wires under them, 1,326 in all, routed again; the first local route stopped on a pin without an access point and was started again with one more net
+     - about 50 min to the full reroute
+     - 186 new, moved or resized cells (41 slew buffers, hold repair at 184 endpoints), 354 nets on them and 972 nets with M1 or M2 wires under them, 1,326 in all, routed again; the first local route stopped on a pin without an access point and was started again with one more net, and the second stopped at 4,459 violations after nine passes (12,658, 5,296, 5,083, 4,504, 4,494, 4,464 and 4,459 three times), so every signal net was routed again
 
 Against T27 to T29 the first detailed-route pass starts lower (13,974 against 15,367 and
-15,729) and the route closes in six passes. The repair stage, in which T29's reroute stopped
-at 7,633 violations, was under way when this was written.
+15,729) and the route closes in six passes. The repair stage failed as T29's did. Its local route stopped at 4,459
+violations (2,127 shorts, 1,479 end-of-line keep-outs, 372 spacing; M2 1,474, M3 1,286, M4 795,
+M6 402), and 3,730 of them lie within x 100 to 220 um and y 60 to 140 um, around the spine
+centre where about 1,500 nets meet. T29's stopped at 7,633, 5,807 of them near the spine
+centre, and T27's closed in six passes. The flow's full reroute of every signal net followed and was under way
+when this was written. The repair stage's scripts are release 1.0's, unchanged in 1.0.1, and T29,
+built from release 1.0's own files, failed the same way. Its cause was not analysed further here. A route of the repair's nets held to the spine centre
+with more passes, or repair cells kept out of the centre's channels, are the directions that
+the violation map points to.
 
 What was not run
 ----------------
 
-The end of the top's repair stage, its post-route step, finish, sign-off run and every own check on the top (flat timing,
+The end of the top's repair stage (its full reroute), its post-route step, finish, sign-off run and every own check on the top (flat timing,
 IR sum, floorplan, scan shift, pass-through, GDS repeat) had not run when this was written,
 so release 1.0.1 is not signed off. The pass-through step from an empty build folder, which
 shows the script's mend, is among them. The top's hand-off was not built. The partition's

@@ -22,9 +22,10 @@ below the table), so the top's figures are given as the range of the two runs.
 
 Release 1.0.1, the design on `main`, mends four faults of release 1.0 and is laid out anew
 (see Release 1.0.1 below). Its partition (run P19) repeats P17 exactly and ends `SIGNOFF PASS`.
-Its top (run T31) was in its repair stage when this was written, after a detailed route from
-13,974 to 0 violations in six passes, so release 1.0.1 is not signed off, and the table gives
-release 1.0's figures.
+Its top (run T31) routed from 13,974 to 0 violations in six passes, but the local route of its
+repair stage stopped at 4,459 violations, 3,730 of them around the spine centre as in T29, and
+the full reroute after it was under way when this was written. Release 1.0.1 is therefore not
+signed off, and the table gives release 1.0's figures.
 
 | Target | Measured | Run |
 |---|---|---|
@@ -112,7 +113,7 @@ a `make signoff` from an empty build folder, which T31 had not reached when this
 | hand-off read-back against the sign-off run's output port slack at TT | partition: 36 ports, widest difference 0.8 ps; 218 ps (`res_data[0]`) on the SDC written as release 1.0's was, which fails | `scripts/handoff.sh`, `tests/faults/handoff.sh`, P19 |
 | legalization bound of the top | -max_displacement 925 sites and 185 rows (50 um); largest move 36.8 um; the floorplan check fails the old setting | T31 placement, `tests/faults/check_top_floorplan.sh` |
 | partition layout and sign-off | every figure of P17 (detailed route 12,438 to 0 in the same 8 passes, setup +7.1 ps, hold +0.8 ps, 29.11 mW); `SIGNOFF PASS mma_partition: 26 passed`, and with `--release` on its hand-off files `28 passed` | P19 |
-| top layout and sign-off | new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells and 1,326 nets routed again, under way when this was written; post-route step, finish and sign-off not reached | T31 |
+| top layout and sign-off | new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells, whose local route of 1,326 nets stopped at 4,459 violations (3,730 within x 100 to 220 um, y 60 to 140 um, the spine centre), followed by a full reroute that was under way when this was written; post-route step, finish and sign-off not reached | T31 |
 | pass-through check from an empty build folder | not reached: the step runs after the top's sign-off | T31 |
 
 ## Release 1.1
