@@ -1,7 +1,8 @@
 # Electrical repair on the routed database, with the parasitics that flow/eco_extract.tcl
 # extracted from it: buffers where slew, capacitance or fanout is over the limit, and hold,
 # then the nets at the changed cells routed again. Reads 5_3_fillcell.odb and writes
-# 5_route.odb, so that a rerun starts from the router's result again.
+# 5_route.odb, so that a rerun starts from the router's result again. A local route that
+# leaves violations writes 5_4_eco_unrouted.odb instead, for flow/eco_reroute.tcl.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -84,19 +85,22 @@ if {![dict size $touched]} {
   # route that has not ended clean after eight passes gives way to a full one.
   source $::env(FLOW_DIR)/local_route.tcl
   set neighbours [nets_under $boxes $touched]
-  utl::info FLW 972 "[dict size $neighbours] nets with M1 or M2 wires under those cells;\
-    [expr {[dict size $touched] + [dict size $neighbours]}] nets routed again"
+  set blocked [blocked_nets $touched]
+  utl::info FLW 972 "[dict size $neighbours] nets with M1 or M2 wires under those cells and\
+    [dict size $blocked] nets on pins that stopped an earlier run;\
+    [expr {[dict size $touched] + [dict size [dict merge $neighbours $blocked]]}] nets routed again"
   set rules {}
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       lappend rules $net [$net getNonDefaultRule]
     }
   }
-  set left [route_nets [concat [dict values $touched] [dict values $neighbours]] $report 8]
+  set left [route_nets [concat [dict values $touched] [dict values [dict merge $neighbours $blocked]]] $report 8]
 
-  # Every signal net routed again along its guide, with the tree's rules back in place. Runs
-  # P8 and P9 routed only the touched nets: new cells sat under wires of nets that had no guide
-  # and could not move, and about 670 spacing violations on M1 and M2 stayed.
+  # Every signal net is routed again along its guide, with the tree's rules back in place, in
+  # a session of its own (flow/eco_reroute.tcl). Runs P8 and P9 routed only the touched nets:
+  # new cells sat under wires of nets that had no guide and could not move, and about 670
+  # spacing violations on M1 and M2 stayed.
   if {$left} {
     utl::warn FLW 974 "$left violations after the local route; every signal net is routed again"
     foreach {net rule} $rules {
@@ -120,7 +124,8 @@ if {![dict size $touched]} {
     if {$unguided} {
       utl::error FLW 973 "$unguided nets have no guide to be routed along"
     }
-    detailed_route -output_drc $report -or_seed 1 -droute_end_iter 64 -verbose 1
+    write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    exit
   }
 }
 

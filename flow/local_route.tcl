@@ -112,39 +112,54 @@ proc route_nets {nets report {passes 64}} {
   }
 
   # With the other wires in place, the router can find no access point on a pin whose own net
-  # was not touched (DRT-1231, on a D pin in a bank channel in run T20). Such a net loses its
-  # wire too and the routing starts again; the pins are read from this session's log.
-  set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
-  set blocked {}
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $report -or_seed 1 -droute_end_iter $passes -verbose 1} message]} {
-      break
-    }
-    if {![string match *DRT-1231* $message] || $attempt == 6} {
+  # was not touched (DRT-1231, on a D pin in a bank channel in run T20). Such pins are added to
+  # a file and the step stops, so that it runs again in a new session with their nets routed
+  # too. In run T31 the router was started again in the same session instead: it kept the
+  # stopped route's 4,459 markers, began with them and ended with exactly as many.
+  if {[catch {detailed_route -output_drc $report -or_seed 1 -droute_end_iter $passes -verbose 1} message]} {
+    if {![string match *DRT-1231* $message]} {
       error $message
     }
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
     set file [open $log]
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
     close $file
-    set freed 0
+    set file [open [blocked_pins_file] a]
     foreach {line pin} $pins {
-      if {$pin in $blocked} {
-        continue
-      }
-      lappend blocked $pin
-      regexp {^(.*)/([^/]+)$} $pin -> inst_name term
-      set net [[[$block findInst $inst_name] findITerm $term] getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr freed
-      }
+      puts $file $pin
     }
-    if {!$freed} {
-      error "DRT-1231 on pins whose nets are already unrouted: $blocked"
-    }
-    utl::warn FLW 997 "routing attempt $attempt stopped on a pin without access point; $freed more nets routed again"
+    close $file
+    utl::error FLW 976 "routing stopped on [expr {[llength $pins] / 2}] pins without access point;\
+      their nets are routed again when the step runs again"
   }
   return [violation_count $report]
+}
+
+proc blocked_pins_file {} {
+  return [file join $::env(RESULTS_DIR) $::env(RUN_LOG_NAME_STEM)_blocked_pins.txt]
+}
+
+# nets of the pins that stopped an earlier run of this step
+proc blocked_nets {skip} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists [blocked_pins_file]]} {
+    return $nets
+  }
+  set file [open [blocked_pins_file]]
+  foreach pin [split [string trim [read $file]] \n] {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || [$inst findITerm $term] eq "NULL"} {
+      utl::error FLW 977 "pin $pin of [blocked_pins_file] not found"
+    }
+    set net [[$inst findITerm $term] getNet]
+    if {$net ne "NULL" && ![dict exists $skip [$net getName]]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  close $file
+  return $nets
 }
 
 proc violation_count {report} {

@@ -27,7 +27,8 @@ STAGES = [
     ("place", "3_", ["flow/scan_stitch.tcl"]),
     ("cts", "4_", ["flow/pre_cts.tcl", "flow/post_cts.tcl", "flow/macro_clocks.tcl"]),
     ("route", "5_", []),
-    ("eco", "5_4_", ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_swap.tcl", "flow/local_route.tcl"]),
+    ("eco", "5_4_", ["flow/eco_extract.tcl", "flow/eco.tcl", "flow/eco_reroute.tcl", "flow/eco_swap.tcl",
+                     "flow/local_route.tcl"]),
     ("post_route", "5_5_", ["flow/LEVEL/post_route/repair.tcl"]),
     ("finish", "6_", ["flow/write_views.tcl"]),
 ]
@@ -65,6 +66,22 @@ def digest(level, upto, extra):
 def run(command):
     print(" ".join(command), flush=True)
     return subprocess.call(command)
+
+
+def run_routing_step(command, blocked, attempts=6):
+    """A step that routes nets on a routed database. When the router stops on pins without
+    access point, the step has added them to the file blocked, and it runs again in a new
+    session, which routes their nets too."""
+    blocked.unlink(missing_ok=True)
+    known = 0
+    for _ in range(attempts):
+        status = run(command)
+        pins = len(blocked.read_text().split()) if blocked.exists() else 0
+        if status == 0 or pins == known:
+            return status
+        print(f"stage: {pins - known} more pins without access point in {blocked.name}, step run again", flush=True)
+        known = pins
+    return status
 
 
 def main():
@@ -117,15 +134,27 @@ def main():
                 return status
             steps = [("5_4_eco_extract", "flow/eco_extract.tcl", ["EXTRACT_ODB=5_3_fillcell.odb"]),
                      ("5_4_eco", "flow/eco.tcl", []),
+                     ("5_4_eco_reroute", "flow/eco_reroute.tcl", []),
                      ("5_4_swap_extract", "flow/eco_extract.tcl", ["EXTRACT_ODB=5_route.odb"]),
                      ("5_4_swap", "flow/eco_swap.tcl", [])]
+            unrouted = results / "5_4_eco_unrouted.odb"
+            unrouted.unlink(missing_ok=True)
             for name, script, variables in steps:
                 output = results / (name + (".spef" if name.endswith("extract") else ".odb"))
                 output.unlink(missing_ok=True)
+                # the full reroute runs only when the local route left violations
+                if name == "5_4_eco_reroute" and not unrouted.exists():
+                    continue
                 if name.endswith("extract"):
                     variables = variables + [f"EXTRACT_SPEF={output.name}"]
-                status = run(command + variables + [f"RUN_SCRIPT={ROOT}/{script}", f"RUN_LOG_NAME_STEM={name}", "run"])
-                if status != 0 or not output.exists():
+                step = command + variables + [f"RUN_SCRIPT={ROOT}/{script}", f"RUN_LOG_NAME_STEM={name}", "run"]
+                if name == "5_4_eco":
+                    status = run_routing_step(step, results / f"{name}_blocked_pins.txt")
+                    written = output.exists() or unrouted.exists()
+                else:
+                    status = run(step)
+                    written = output.exists()
+                if status != 0 or not written:
                     print(f"stage: {script} did not write {output.name}", flush=True)
                     return status or 1
 
@@ -136,7 +165,8 @@ def main():
         if record.get("post_route") != post_digest or not output.exists():
             output.unlink(missing_ok=True)
             script = ROOT / "flow" / args.level / "post_route" / "repair.tcl"
-            status = run(command + [f"RUN_SCRIPT={script}", "RUN_LOG_NAME_STEM=5_5_post_route", "run"])
+            status = run_routing_step(command + [f"RUN_SCRIPT={script}", "RUN_LOG_NAME_STEM=5_5_post_route", "run"],
+                                      results / "5_5_post_route_blocked_pins.txt")
             if status != 0 or not output.exists():
                 print(f"stage: {script.relative_to(ROOT)} did not write {output.name}", flush=True)
                 return status or 1

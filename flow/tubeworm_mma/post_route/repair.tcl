@@ -265,7 +265,7 @@ utl::info FLW 992 "[dict size $touched] nets on [llength $boxes] new, moved or r
 global_route -end_incremental
 
 source $::env(FLOW_DIR)/local_route.tcl
-set neighbours [nets_under $boxes $touched]
+set neighbours [dict merge [nets_under $boxes $touched] [blocked_nets $touched]]
 
 # Pass-through crossings: the router took 14 of them in run T19r round P0 on M2 and M4, or
 # along the die edge, and their receivers saw up to 475 ps of slew against 320. In run T20,
@@ -382,7 +382,7 @@ if {[dict size $touched]} {
       incr clock_nets
     }
   }
-  utl::info FLW 993 "[dict size $neighbours] nets with M1 or M2 wires under those cells;\
+  utl::info FLW 993 "[dict size $neighbours] nets with M1 or M2 wires under those cells or on pins that stopped an earlier run;\
     [expr {[dict size $touched] + [dict size $neighbours]}] nets routed again, $clock_nets of them clock nets"
   route_nets [concat [dict values $touched] [dict values $neighbours]] $::env(REPORTS_DIR)/5_5_post_route_drc.rpt
 }
