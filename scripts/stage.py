@@ -76,7 +76,7 @@ def run_routing_step(command, blocked, attempts=6):
     known = 0
     for _ in range(attempts):
         status = run(command)
-        pins = len(blocked.read_text().split()) if blocked.exists() else 0
+        pins = len(set(blocked.read_text().split())) if blocked.exists() else 0
         if status == 0 or pins == known:
             return status
         print(f"stage: {pins - known} more pins without access point in {blocked.name}, step run again", flush=True)
