@@ -110,6 +110,11 @@ def main():
     for index, (name, value) in enumerate(digests):
         prefix = prefixes[name]
         outputs = sorted(results.glob(prefix + "*")) if results.exists() else []
+        # Synthesis also writes the clock period that ORFS reads from the constraints. Left
+        # older than a new checkout's constraints, it made one stage's make call redo every
+        # stage from synthesis.
+        if name == "synth" and (results / "clock_period.txt").exists():
+            outputs.append(results / "clock_period.txt")
         changed = changed or record.get(name) != value or not outputs
         stamp = 0 if changed else now + index
         for path in outputs:
