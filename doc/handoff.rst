@@ -59,9 +59,25 @@ written again from one database has the same bytes, and each hand-off folder car
 ``SHA256SUMS`` list. ``scripts/check_gds_repeat.sh`` streams a level twice and compares the
 bytes.
 
-Release 1.0.1's partition hand-off was built from run P19 with ``LEVELS=mma_partition``: 32,961
-instances, one clock, 144 GDS cells, and 36 output ports within 0.8 ps of the sign-off run. The
-top's hand-off of release 1.0.1 has not been built, because the top had not been signed off.
+Release 1.0.1's hand-off was built by ``make handoff`` in the build folder of the sign-off
+run of runs P20 and T32, on commit ``1a7d9e6``, and took 19 minutes with the levels already
+built. Every view was read back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Netlist with each mode's constraints
+     - GDS
+     - Output ports against sign-off at TT
+   * - ``mma_partition``
+     - 32,961 instances, 1 clock
+     - 102.816 x 95.040 um, 144 cells
+     - 36, widest difference 0.8 ps (``res_data[0]``)
+   * - ``tubeworm_mma``
+     - 23,618 instances, 3 clocks
+     - 323.632 x 208.080 um, 201 cells
+     - 454, widest difference 2.9 ps (``lsu_rsp_rdata[102]``)
 
 Release 1.1
 -----------
@@ -84,7 +100,7 @@ run with the same partition size gives the same table.
 .. image:: images/tubeworm_mma_routed.png
    :width: 480
 
-The picture is the signed-off top of run T28, drawn from its final database by
+The picture is the signed-off top of run T32 (release 1.0.1), drawn from its final database by
 ``flow/tubeworm_mma/image.tcl`` and ``image.py``.
 
 .. image:: images/mma_partition_routed.png

@@ -175,8 +175,8 @@ Clock insertion delay
 ---------------------
 
 The insertion delay is the mean clock arrival at the block's port registers, counted from the
-clock port in the functional mode. The figures are those of the sign-off run of run T28, the
-signed-off top.
+clock port in the functional mode. The figures are those of the sign-off run of run T32, the
+signed-off top of release 1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -187,19 +187,19 @@ signed-off top.
      - FF (ps)
    * - ``gclk``
      - 654
-     - 550
-     - 347
+     - 532
+     - 332
    * - ``fclk``
      - 514
-     - 194
-     - 120
+     - 191
+     - 118
    * - ``pclk``
      - 74
      - 149
      - 89
 
-The gclk port registers spread 39.6 ps about that mean at SS, against the 62.5 ps that
-sign-off allows (run T28). The fclk and pclk spreads are under 9 ps.
+The gclk port registers spread 28.1 ps about that mean at SS, against the 62.5 ps that
+sign-off allows (run T32). The fclk and pclk spreads are under 9 ps.
 
 Pass-through
 ------------
@@ -357,22 +357,23 @@ typical only, so the drops below are estimates.
      - 1.0
      - 0.62
      - 0.58
-     - P17
+     - P17, P20
    * - top
      - 2.0
      - 1.35
      - 1.66
-     - T28
+     - T28, T32
    * - sum
      - 3.0
      - 1.97
      - 2.24
      -
 
-The top's worst points lie inside the partitions, in P0 on VDD and in P2 on VSS (run T28).
+The top's worst points lie inside the partitions, in P0 on VDD and in P2 on VSS (runs T28 and
+T32).
 
-The sign-off workload draws 194.3 mW at TT with all four partitions busy (run T28): 77.8 mW
-in the top, of which 68.7 mW is the SRAMs' set power, and 29.1 mW in each partition. At the
+The sign-off workload draws 194.1 mW at TT with all four partitions busy (run T32): 77.7 mW
+in the top, of which 68.7 mW is the SRAMs' set power (run T28), and 29.1 mW in each partition. At the
 0.7 V of the IR analysis that is 278 mA on each rail, or about 2.2 mA for each VDD and 2.3 mA
 for each VSS feed point on average. The figures rest on the macros' set power and on
 typical-only SRAM views, so they are estimates.
@@ -387,7 +388,8 @@ own chains, four on gclk and one each on fclk and pclk. No chain mixes clocks. T
 stitched by location after placement (``flow/scan_stitch.tcl``, called from
 ``flow/mma_partition/stitch.tcl`` and ``flow/tubeworm_mma/scan.tcl``), so their order and
 lengths are those of the run that built the level. The lengths below are from the chain
-reports of run P17 (partition) and run T28 (top).
+reports of run P17 (partition) and run T28 (top), and those of runs P20 and T32 give the same
+lengths.
 
 .. list-table::
    :header-rows: 1

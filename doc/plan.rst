@@ -322,7 +322,11 @@ under them are then routed again with the tree's double-spacing rule taken off. 
 rule in place such a route left 777 violations that no pass removed (run P15), and without it
 the top's repair of 250 cells routed clean in seven passes and 38 minutes (run T26). If eight
 passes leave violations, every signal net is routed again along its guide, with the rules
-restored, which took 1 h 47 min on the partition (run P16). The last setup misses are repaired by swapping cells on the failing paths
+restored, in an OpenROAD session of its own, which took 1 h 47 min on the partition (run P16).
+The router can stop on a pin that has lost its access point, whose own net was not to be
+routed again (DRT-1231). The step then records the pin and runs again in a new session,
+routing that pin's net as well. A second route in the same session began with the first
+one's markers and never cleared them (runs T29 and T31). The last setup misses are repaired by swapping cells on the failing paths
 to SLVT cells of the same footprint, where their outputs have hold slack to give, so that no
 wire changes. The partition came through these steps with three swaps (run P13).
 

@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, P19, T19, T19r, T20, T26, T27 and T28 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, P19, P20, T19, T19r, T20, T26, T27, T28 and T32 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -653,12 +653,34 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - r12-release-1.0.1
    * - T31
      - tubeworm_mma
-     - new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells, whose local route of 1,326 nets stopped at 4,459 violations (3,730 within x 100 to 220 um, y 60 to 140 um, the spine centre), followed by a full reroute that was under way when this was written; post-route step, finish and sign-off not reached
+     - new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells, whose local route stopped on a pin without access point (DRT-1231) and, started again in the same session, began with the stopped route's 4,459 markers and ended with as many; the full reroute in that session ended with the session; post-route step, finish and sign-off not reached
      - 
      - 
      - 
      - 0
-     - 4,459 (router, repair stage)
+     - 4,459 (router, repair stage, stale markers)
      - 
      - 
+     - r12-release-1.0.1
+   * - P20
+     - mma_partition
+     - P19's routed database through the repair stage, finish and views of commit ``1a7d9e6`` (the stage's new scripts): views, netlist and GDS byte for byte P19's; in the ``make signoff`` run of the same commit, sign-off run ends SIGNOFF PASS, 26 passed
+     - +7.1
+     - 0
+     - +0.8
+     - 0
+     - 0
+     - 32,957
+     - 4,359.3
+     - r12-release-1.0.1
+   * - T32
+     - tubeworm_mma
+     - T31's routed database through the repair stage, post-route step and finish of commit ``ea6b2ad``: repair stage stopped once on DRT-1231 and ran again in a new session, 1,327 nets routed 8,199, 837, 624, 45, 14, 3, 3 and 0; post-route step 45 nets routed 263, 12, 21 and 0 after the same stop; ``make signoff`` of commit ``1a7d9e6`` ends SIGNOFF PASS, 28 passed, and every own check passes (30 passed, 0 failed)
+     - +15.8
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 23,598
+     - 3,859.4
      - r12-release-1.0.1

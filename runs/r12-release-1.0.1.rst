@@ -145,23 +145,143 @@ ran from synthesis.
      - 186 new, moved or resized cells (41 slew buffers, hold repair at 184 endpoints), 354 nets on them and 972 nets with M1 or M2 wires under them, 1,326 in all, routed again; the first local route stopped on a pin without an access point and was started again with one more net, and the second stopped at 4,459 violations after nine passes (12,658, 5,296, 5,083, 4,504, 4,494, 4,464 and 4,459 three times), so every signal net was routed again
 
 Against T27 to T29 the first detailed-route pass starts lower (13,974 against 15,367 and
-15,729) and the route closes in six passes. The repair stage failed as T29's did. Its local route stopped at 4,459
-violations (2,127 shorts, 1,479 end-of-line keep-outs, 372 spacing; M2 1,474, M3 1,286, M4 795,
-M6 402), and 3,730 of them lie within x 100 to 220 um and y 60 to 140 um, around the spine
-centre where about 1,500 nets meet. T29's stopped at 7,633, 5,807 of them near the spine
-centre, and T27's closed in six passes. The flow's full reroute of every signal net followed and was under way
-when this was written. The repair stage's scripts are release 1.0's, unchanged in 1.0.1, and T29,
-built from release 1.0's own files, failed the same way. Its cause was not analysed further here. A route of the repair's nets held to the spine centre
-with more passes, or repair cells kept out of the centre's channels, are the directions that
-the violation map points to.
+15,729) and the route closes in six passes. The repair stage then failed as T29's did: its
+local route stopped at 4,459 violations, 3,730 of them within x 100 to 220 um and y 60 to
+140 um, around the spine centre.
+
+Repair stage
+------------
+
+The repair stage's log shows the cause. The first local route stopped in its first pass on a
+scan enable pin whose net was not among the nets to route:
+
+.. code-block:: text
+
+    Completing 50% with 4459 violations.
+    Completing 60% with 4459 violations.
+    [ERROR DRT-1231] Pin u_drain/g_slot\[11\].data_value\[18\]$_DFF_P_/SE does not have access point
+    [WARNING FLW-0997] routing attempt 1 stopped on a pin without access point; 1 more nets routed again
+    ...
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 10% with 4459 violations.
+
+The stage destroyed that net's wire and called the router again in the same OpenROAD session.
+On a second call the router updates the copy of the design that it keeps from the first,
+rather than reading the database anew (``TritonRoute::initDesign`` in OpenROAD's source), and
+the second route began with the 4,459 markers of the stopped one. It ended with exactly that
+count three passes running, and the full reroute after it, in the same session, also began
+from them. In a new session (run T32 below) the same route had 837 violations after its second
+pass, which is T31's 5,296 less those 4,459. T29's log was not kept, but its record gives
+the same pattern: two stops on DRT-1231, then the local route and the full reroute ending at
+the same 7,633. T27 met no DRT-1231 and closed in six passes.
+
+The step now writes such pins to a file and stops, and ``scripts/stage.py`` runs it again in a
+new session, whose route takes those pins' nets as well. A local route that leaves violations
+writes its database with every signal wire removed, and ``flow/eco_reroute.tcl`` routes it in
+a session of its own. The top's post-route step uses the same routing procedure.
+
+Run T32 is T31's routed database (``5_3_fillcell.odb``, kept in its build folder) through the
+repair stage, post-route step and finish of commit ``ea6b2ad`` at 14 threads. The repair
+repeated T31's exactly (77 slew misses, 41 buffers, 22 resized cells, 123 hold buffers at 184
+endpoints, 186 changed cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - T31
+     - T32
+   * - repair stage, first session
+     - stopped on DRT-1231, started again in the same session
+     - stopped on DRT-1231 at the same pin after 13 min
+   * - repair stage, local route
+     - 1,327 nets; 12,658, 5,296, 5,083, 4,504, 4,494, 4,464, 4,459, 4,459, 4,459
+     - 1,327 nets in a new session; 8,199, 837, 624, 45, 14, 3, 3 and 0 in 34 min
+   * - full reroute
+     - same session, stopped at 10,100 in its first pass when the run ended
+     - not needed
+   * - repair stage in all
+     - 
+     - 55 min
+   * - post-route step
+     - not reached
+     - 1 clock buffer, 7 changed cells; stopped once on DRT-1231 at the same pin, then 45 nets routed 263, 12, 21 and 0 in a new session; 38 min
+   * - finish
+     - not reached
+     - 4 min
+
+The same pin stopped the router in both steps. Its flop sits at (130.5, 105.3) um in the
+spine centre, and its scan enable net has 60 pins. Each step learns the pin anew, which cost
+13 and 12 minutes, because each keeps its own file.
+
+Sign-off
+--------
+
+The ``make signoff`` run of commit ``1a7d9e6`` at 14 threads resumed in T31's build folder,
+whose stage record kept every stage of both levels. The partition's repair stage had new
+inputs, so it ran again in a copy of that folder first (run P20). Its views, netlist and GDS
+came out byte for byte those of P19 and its SPEF differed only in its date line, so the copy
+took the place of P19's folder and the top's stages kept their record. In the run itself
+every layout stage was found current. ``scripts/stage.py`` also gained the synthesis clock
+period among the results that it dates: in a new checkout it was older than the constraints,
+and ORFS then redid every stage from synthesis within one stage's make call.
+
+.. code-block:: text
+
+    SIGNOFF PASS mma_partition: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS tubeworm_mma: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    30 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T28 (release 1.0)
+     - T32
+   * - setup at SS, gclk
+     - +18.0 ps
+     - +15.8 ps (``mi_count[1]`` to ``u_issue/head[51]``)
+   * - setup at SS, fclk and pclk
+     - +156.7 ps and +5.38 ns
+     - +149.0 ps and +5.35 ns
+   * - hold
+     - +0.06 ps at FF
+     - +4.0 ps at SS and +4.1 ps at FF (``res_data`` of a partition into ``u_drain``)
+   * - gclk port-register skew at SS
+     - 39.6 ps
+     - 28.1 ps
+   * - flat timing, setup and hold
+     - +8.8 ps and +0.1 ps
+     - +5.4 ps and +4.6 ps
+   * - power at TT
+     - 194.3 mW
+     - 194.1 mW
+   * - cell area
+     - 3,889.4 um2
+     - 3,859.4 um2
+   * - wire length
+     - 488,983 um
+     - 484,246 um
+   * - IR drop, top and sum
+     - 1.35% and 1.66%; 1.97% and 2.24%
+     - the same
+   * - clock-pin slew at TT
+     - 39.2 ps
+     - 43.0 ps
+
+The partition's run repeated P17 and P19 in every figure. The own checks all passed: flat
+timing, the IR sum, both floorplan checks and the top's fault case, scan shift through all 4
+and 22 chains, the pass-through stages (two on all 257 bits) and its fault case, the
+four-state reset run, the broadcast-latency probe, the GDS repeat of both levels and its
+fault case, and the withdrawn-macro search.
 
 What was not run
 ----------------
 
-The end of the top's repair stage (its full reroute), its post-route step, finish, sign-off run and every own check on the top (flat timing,
-IR sum, floorplan, scan shift, pass-through, GDS repeat) had not run when this was written,
-so release 1.0.1 is not signed off. The pass-through step from an empty build folder, which
-shows the script's mend, is among them. The top's hand-off was not built. The partition's
-``signoff run --release`` was started on its hand-off files from the project root
-and ended ``SIGNOFF PASS mma_partition: 28 passed``, the checks ``lock`` and ``record`` included. The run ``preset`` has run on the RTL only: the partition's sign-off bench runs the workload
-alone, and the top's sign-off, which runs every bench run on its netlists, had not run.
+The pass-through step from an empty build folder, which would show the script's mend, has not
+run: this sign-off run resumed in a build folder that already held the platform copy. The
+top's sign-off ran every bench run on the RTL and, in its gate-level check, on the synthesized
+and final netlists from four starting states, ``preset`` included. The partition's sign-off
+bench runs the workload alone. The post-route step keeps a
+blocked-pin file of its own, so it met the repair stage's blocked pin again and lost 12 minutes
+to a stopped first session; sharing the file was not tried.

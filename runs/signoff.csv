@@ -13,16 +13,16 @@ mma_partition,synth_cells,31887
 mma_partition,timed_endpoints,18670
 mma_partition,wire_length_um,178831
 tubeworm_mma,bench_macs_per_cycle,32
-tubeworm_mma,cell_area_um2,3889.4
+tubeworm_mma,cell_area_um2,3859.43
 tubeworm_mma,core_area_um2,65009.3
 tubeworm_mma,die_area_um2,67341.3
 tubeworm_mma,excepted_endpoints,3094
 tubeworm_mma,exceptions,26
-tubeworm_mma,hold_slack_ns,6.2e-05
+tubeworm_mma,hold_slack_ns,0.004003
 tubeworm_mma,max_delays_ns,12.25
 tubeworm_mma,period_ns,1.25
-tubeworm_mma,power_mw,194.307
-tubeworm_mma,setup_slack_ns,0.018003
-tubeworm_mma,synth_cells,16870
+tubeworm_mma,power_mw,194.141
+tubeworm_mma,setup_slack_ns,0.015762
+tubeworm_mma,synth_cells,16866
 tubeworm_mma,timed_endpoints,25770
-tubeworm_mma,wire_length_um,488983
+tubeworm_mma,wire_length_um,484246

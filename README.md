@@ -11,51 +11,47 @@ four times under the top `tubeworm_mma`.
 
 ![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
-Release 1.0 is signed off. One `make signoff` run from an empty build folder, at 14 threads,
-ends `SIGNOFF PASS` on `mma_partition` (run P17) and on `tubeworm_mma` (run T28), and every own
-check passes on the same results. The run began on commit `34b33ea` and was resumed from its
-stage record on commit `e58bc05`, which changed the top's post-route step and the order of the
-sign-off runs. The stages before that step have the same inputs on both commits, so the
-results are those that `e58bc05` builds. A second build of the same files on another machine,
-also at 14 threads, gave the partition's figures exactly but not the top's (see the notes
-below the table), so the top's figures are given as the range of the two runs.
-
-Release 1.0.1, the design on `main`, mends four faults of release 1.0 and is laid out anew
-(see Release 1.0.1 below). Its partition (run P19) repeats P17 exactly and ends `SIGNOFF PASS`.
-Its top (run T31) routed from 13,974 to 0 violations in six passes, but the local route of its
-repair stage stopped at 4,459 violations, 3,730 of them around the spine centre as in T29, and
-the full reroute after it was under way when this was written. Release 1.0.1 is therefore not
-signed off, and the table gives release 1.0's figures.
+Release 1.0.1, the design on `main`, is signed off. One `make signoff` run of commit `1a7d9e6`
+at 14 threads ends `SIGNOFF PASS` on `mma_partition` (run P20, 26 passed) and on
+`tubeworm_mma` (run T32, 28 passed), and every own check passes on the same results. The run
+resumed from the stage record of the build of runs P19 and T31. The top's routed database is
+T31's, and its repair stage, post-route step and finish ran on commit `ea6b2ad`, whose repair
+stage no longer calls the router a second time in one session (see Release 1.0.1 below). The
+partition's repair stage ran again with those scripts and gave P19's views, netlist and GDS
+byte for byte. The table gives release 1.0.1's figures. Release 1.0, its predecessor, was
+signed off with runs P17 and T28.
 
 | Target | Measured | Run |
 |---|---|---|
-| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.1 ps in both runs; top +18.0 ps in T28 and +0.2 ps in the second build; flat across both levels +8.8 ps (T28) | P17 and T28 sign-off, flat timing; second build |
-| fclk 1.0 GHz, pclk 100 MHz | top +156.7 ps on fclk and +5.38 ns on pclk | T28 sign-off |
-| hold 10 ps at FF | partition +0.8 ps in both runs; top +0.06 ps in T28 and +0.36 ps in the second build; flat +0.1 ps (T28) | P17 and T28 sign-off, flat timing; second build |
-| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met | P17 and T28 sign-off |
-| port-register skew | gclk 39.6 ps at SS against 62.5 at the top, 25.9 ps in the partition | P17 and T28 sign-off |
-| modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P17 and T28 sign-off |
+| gclk 800 MHz, setup at SS with 5% OCV and 3% uncertainty | partition +7.1 ps; top +15.8 ps; flat across both levels +5.4 ps | P20 and T32 sign-off, flat timing |
+| fclk 1.0 GHz, pclk 100 MHz | top +149.0 ps on fclk and +5.35 ns on pclk | T32 sign-off |
+| hold 10 ps at FF | partition +0.8 ps; top +4.1 ps at FF (+4.0 ps at SS); flat +4.6 ps | P20 and T32 sign-off, flat timing |
+| port budgets (560, 500, 500 and 4,000 ps) | both levels' budgets met | P20 and T32 sign-off |
+| port-register skew | gclk 28.1 ps at SS against 62.5 at the top, 25.9 ps in the partition | P20 and T32 sign-off |
+| modes `func` and `shift` | both levels: both modes met at SS, TT and FF | P20 and T32 sign-off |
 | throughput 32 MACs per cycle | 32.00 (`bench_macs_per_cycle`) | sign-off bench, `workload` run |
 | broadcast latency at most 4 gclk cycles | 4 cycles for every bank and partition (104 fragments) | probe testbench, `make check-latency` |
-| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T28 |
-| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing, 1.08:1, nothing above M5 | P17 sign-off |
-| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 488,983 um (T28) and 490,350 um (second build) | T28 sign-off; second build |
-| channels between partitions at most 12 um | spine arms 11.976 um | floorplan check, T28 |
-| outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | floorplan check, T28 |
-| SLVT at most 28% | partition 0.4% (143 of 32,957 cells); top 0.8% (181 of 24,046) | floorplan checks, P17 and T28 |
-| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 1.35% and 1.66% against its 2%; sums 1.97% and 2.24% | P17 and T28 sign-off, IR sum |
-| cells: 25,000 per partition, 16,000 top (estimates) | 32,957 per partition routed (29,646 logic cells at synthesis); 24,046 top routed (16,870 at synthesis) besides its 20 macros; 134,373 cells over all levels | P17 and T28 sign-off |
-| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn`, T28 |
-| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P17 and T28 sign-off |
-| slew, capacitance and fanout | both levels met at every corner; clock-pin slew at TT 39.2 ps at the top against 60 | P17 and T28 sign-off |
+| pass-through: exactly two fclk stages | two on all 257 bits of the top's final netlist | `scripts/check_pass_through.py`, T32 |
+| partitions 54% utilization, 1:1 to 1.4:1, M1 to M5 | 57.1% of the core after routing, 1.08:1, nothing above M5 | P20 sign-off |
+| top routes to M7, M8 and M9 power | grid to M9; routed on M2 to M7 with no violation, 484,250 um | T32 sign-off |
+| channels between partitions at most 12 um | spine arms 11.976 um | floorplan check, T32 |
+| outline about 1.6:1 | 323.632 x 208.08 um, 1.555:1, fixed at RTL freeze | floorplan check, T32 |
+| SLVT at most 28% | partition 0.4% (143 of 32,957 cells); top 0.7% (173 of 23,598) | floorplan checks, P20 and T32 |
+| static IR drop within 3% per rail | partition VDD 0.62%, VSS 0.58% against its 1% share; top 1.35% and 1.66% against its 2%; sums 1.97% and 2.24% | P20 and T32 sign-off, IR sum |
+| cells: 25,000 per partition, 16,000 top (estimates) | 32,957 per partition routed (29,646 logic cells at synthesis); 23,598 top standard cells routed (16,866 at synthesis) besides its 20 macros | P20 and T32 sign-off |
+| no withdrawn 256x128 macro | no hit in the RTL, the platform copy, or any netlist, DEF or GDS of either level | `make check-withdrawn`, T32 |
+| DRC and LVS | both levels clean (no class beyond the stock block's markers) | P20 and T32 sign-off |
+| slew, capacitance and fanout | both levels met at every corner; clock-pin slew at TT 43.0 ps at the top against 60 | P20 and T32 sign-off |
 
 The picture is drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout) from the final
-database of run T28.
+database of run T32.
 
-`signoff/pending` is empty. The thinnest margin is the top's hold at FF, 0.06 ps on the scan
-input of `u_completion/mc_error`, whose clock the post-route step delays.
+`signoff/pending` is empty. The thinnest margin is the partition's hold at FF, 0.8 ps, and at
+the top the hold into the drain registers from the partitions' `res_data`, 4.0 ps. Every
+timing, power and IR figure that involves the SRAMs or register files rests on their
+typical-only views, derated by 10%, and is an estimate.
 
-The second build is a `make signoff` of commit `8b59bf2` (the same frozen layout files as
+Release 1.0's runs were built a second time: a `make signoff` of commit `8b59bf2` (the same frozen layout files as
 `e58bc05`) from a clean checkout on another machine of the same kind at 14 threads. It ended
 `SIGNOFF PASS` on both levels. The partition repeated run P17 exactly (setup +7.1 ps, hold
 +0.8 ps, 29.11 mW, the same detailed-route passes). The top did not: its detailed route went
@@ -67,16 +63,19 @@ that order, so the top's layout differs a little from one run to the next on any
 (runs record `r10-rebuild`). A third build on this machine (runs P18 and T29) repeated the
 partition exactly again, but its top did not close: the repair stage ended at 7,633 routing
 violations around the spine centre, so a rebuild of release 1.0 can fail as well as differ.
+That failure was a fault of the repair stage, which release 1.0.1 mends (see below).
 The figures that repeat exactly are the partition's and every function figure (bench,
 coverage, mutants, broadcast latency, throughput). The top's timing, area and wire figures
 repeat only within the range above, and each release is judged by its own sign-off run.
 
 ## Release 1.0
 
-Release 1.0 is the design of commit `e58bc05`. Its sign-off is the `make signoff` run of runs P17 and T28 described above,
+Release 1.0 is the design of commit `e58bc05`. Its sign-off is the `make signoff` run of runs
+P17 and T28 (setup +7.1 and +18.0 ps, hold +0.8 and +0.06 ps, both levels `SIGNOFF PASS`),
 recorded in `runs/p17-t27-make-signoff.rst`, and `signoff/pending` lists nothing for either
 level. `make handoff` builds the hand-off views of both levels from it, as `doc/handoff.rst`
-describes, and the integration notes in `doc/integration.rst` give the figures of the same run.
+describes. The integration notes in `doc/integration.rst` give release 1.0.1's figures where
+they were measured again, and name the run of each.
 
 `signoff run --release` applies the release bars on the hand-off files of both levels:
 `SIGNOFF PASS mma_partition: 27 passed` and `SIGNOFF PASS tubeworm_mma: 29 passed`, with the
@@ -98,14 +97,24 @@ and bounds nothing, against the 50 um that its comment states.
 
 ## Release 1.0.1
 
-Release 1.0.1 is release 1.0 with those four faults mended, and nothing else changed: the
-APB read data is 0 while the pclk side is in reset (`rtl/top/tw_apb.sv`), the hand-off session
+Release 1.0.1 is release 1.0 with those four faults mended, and with a fault of the repair
+stage mended as described below. The APB read data is 0 while the pclk side is in reset (`rtl/top/tw_apb.sv`), the hand-off session
 marks the tree as built before it reads the constraints (`flow/handoff.tcl`), the LEF list of
 the pass-through check is formed at its step (`scripts/signoff.sh`), and the top's bound is
 `{50 50}` um, which the floorplan check holds. Ports, registers, `ID` (0x5457_0104), the
 partition's files and the outline are those of release 1.0. Three of the mends have a check
-that fails on release 1.0 and passes on 1.0.1. The fourth is shown by the pass-through step of
-a `make signoff` from an empty build folder, which T31 had not reached when this was written.
+that fails on release 1.0 and passes on 1.0.1. The fourth would be shown by the pass-through
+step of a `make signoff` from an empty build folder, and that has not run: the sign-off run
+of release 1.0.1 resumed in a build folder that already held the platform copy.
+
+The top's first layout (run T31) also showed a fault of the repair stage, which release 1.0
+shares. When the router stopped on a pin without access point (DRT-1231), the stage called it
+again in the same OpenROAD session, and that route began with the stopped one's 4,459
+markers and ended with exactly as many. T29's failure has the same pattern. The step now
+records the pin and runs again in a new session (`scripts/stage.py`), and the full reroute
+has a session of its own (`flow/eco_reroute.tcl`). On T31's routed database the local route
+then closed in eight passes (8,199, 837, 624, 45, 14, 3, 3 and 0), which is run T32. The
+runs record `r12-release-1.0.1` gives the logs.
 
 | Item | Result | Run or check |
 |---|---|---|
@@ -113,8 +122,11 @@ a `make signoff` from an empty build folder, which T31 had not reached when this
 | hand-off read-back against the sign-off run's output port slack at TT | partition: 36 ports, widest difference 0.8 ps; 218 ps (`res_data[0]`) on the SDC written as release 1.0's was, which fails | `scripts/handoff.sh`, `tests/faults/handoff.sh`, P19 |
 | legalization bound of the top | -max_displacement 925 sites and 185 rows (50 um); largest move 36.8 um; the floorplan check fails the old setting | T31 placement, `tests/faults/check_top_floorplan.sh` |
 | partition layout and sign-off | every figure of P17 (detailed route 12,438 to 0 in the same 8 passes, setup +7.1 ps, hold +0.8 ps, 29.11 mW); `SIGNOFF PASS mma_partition: 26 passed`, and with `--release` on its hand-off files `28 passed` | P19 |
-| top layout and sign-off | new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); repair stage with 186 changed cells, whose local route of 1,326 nets stopped at 4,459 violations (3,730 within x 100 to 220 um, y 60 to 140 um, the spine centre), followed by a full reroute that was under way when this was written; post-route step, finish and sign-off not reached | T31 |
-| pass-through check from an empty build folder | not reached: the step runs after the top's sign-off | T31 |
+| top layout | new layout on P19's views: placement within the 50 um bound (largest move 36.8 um); clock tree with 306 leaf buffers and 928 hold buffers; global route with no overflow, 550,590 um; detailed route 13,974 to 0 in 6 passes (1 h 30 min); the repair stage stopped at 4,459 violations that were the stale markers of a stopped route | T31 |
+| top repair stage, post-route step, finish and sign-off | on T31's routed database: 186 changed cells, 1,327 nets routed 8,199 to 0 in a new session after one stop on DRT-1231 (55 min); post-route step with 7 changed cells, 45 nets routed in a new session after the same stop (38 min); `SIGNOFF PASS tubeworm_mma: 28 passed`, setup +15.8 ps, hold +4.0 ps, 194.1 mW | T32 |
+| partition repair stage on the new scripts | views, netlist and GDS byte for byte those of P19 (the SPEF differs in its date line only); `SIGNOFF PASS mma_partition: 26 passed` | P20 |
+| pass-through check from an empty build folder | not run; the pass-through step passed in a build folder that already held the platform copy | T32 |
+| hand-off of both levels | `make handoff` on the results of P20 and T32; every view read back, output ports within 0.8 ps (partition, 36 ports) and 2.9 ps (top, 454 ports) of the sign-off runs at TT | P20, T32 |
 
 ## Release 1.1
 
@@ -146,7 +158,7 @@ ECO on its top. What has run:
 | Release | Commands | Result |
 |---|---|---|
 | 1.0 | `git checkout e58bc05`, `make signoff`, then `make handoff` | release 1.0's layout of both levels, its sign-off runs and own checks, and its hand-off in `build/handoff`. The partition repeats exactly, and the top is a new sample that must pass its own sign-off |
-| 1.0.1 | `make signoff`, then `make handoff` on `main` | the same for release 1.0.1. The partition's stages have the same inputs as release 1.0's, so a build folder of either serves both |
+| 1.0.1 | `make signoff`, then `make handoff` on `main` | the same for release 1.0.1. The partition's stages up to routing have release 1.0's inputs, and its repair stage, run again on the new scripts, gives the same views, netlist and GDS |
 | 1.1 | `git checkout 286f059`, `make signoff`, then `make handoff-eco` | release 1.0's layout, the ECO of 1.1 on its top, the sign-off runs and own checks, and the hand-off in `build/handoff/1.1` |
 
 ## Documents
@@ -187,8 +199,9 @@ It runs the model's self-test, checks that the generated cases are current, runs
 placement with its floorplan check, writes its views, synthesizes the top, runs `signoff run
 --early` on both levels, the scan shift simulation of the placed partition, the
 broadcast-latency probe, the four-state reset simulation and the withdrawn-macro search, and
-ends with a line 'N passed, M failed'. A run from a clean checkout with an empty HOME took 61 minutes (15 passed, 0 failed) on commit
-`e44a984`, beside the layout of run T31 at 14 threads; alone it takes about 13 minutes.
+ends with a line 'N passed, M failed'. A run from a clean checkout with an empty HOME took
+about 15 minutes (15 passed, 0 failed) on commit `1a7d9e6`, beside the partition's repair
+stage and sign-off run.
 
 | Target | Result |
 |---|---|
@@ -196,7 +209,7 @@ ends with a line 'N passed, M failed'. A run from a clean checkout with an empty
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make bench` | sign-off bench on both levels |
 | `make partition-place`, `make top-place` | each level through global placement |
-| `make partition-views` | the partition to GDS, with the electrical and hold repair on the routed database (`flow/eco.tcl`, which routes the nets at the changed cells and falls back to routing every net) and the SLVT swaps after it (`flow/eco_swap.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
+| `make partition-views` | the partition to GDS, with the electrical and hold repair on the routed database (`flow/eco.tcl`, which routes the nets at the changed cells, runs again in a new session when the router stops on a pin without access point, and falls back to routing every net in a session of its own, `flow/eco_reroute.tcl`) and the SLVT swaps after it (`flow/eco_swap.tcl`), its abstract and its Liberty at SS, TT and FF, each written in an OpenROAD session of its own |
 | `make top-final`, `make top-views` | the top to GDS on the partition's final views, with the same repair stage and then a post-route step that buffers clock leaf ends over 60 ps at TT, repairs hold and reroutes only the nets at its new cells and the pass-through crossings that miss their slew limit (`flow/tubeworm_mma/post_route/repair.tcl`), and the top's own views |
 | `make handoff` | both levels to GDS and their hand-off views in `build/handoff` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode), with a list of the files and the commit that made them; every view is read back once |
 | `make check` | everything CI runs |
