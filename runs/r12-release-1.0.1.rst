@@ -269,6 +269,15 @@ and ORFS then redid every stage from synthesis within one stage's make call.
      - 39.2 ps
      - 43.0 ps
 
+``make handoff`` then built and read back the views of both levels (``doc/handoff.rst``), and
+``signoff run --release`` from the project root, on the same results, applied the release bars
+with the lock and the record compared:
+
+.. code-block:: text
+
+    SIGNOFF PASS mma_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tubeworm_mma: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 The partition's run repeated P17 and P19 in every figure. The own checks all passed: flat
 timing, the IR sum, both floorplan checks and the top's fault case, scan shift through all 4
 and 22 chains, the pass-through stages (two on all 257 bits) and its fault case, the

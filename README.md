@@ -126,6 +126,7 @@ runs record `r12-release-1.0.1` gives the logs.
 | top repair stage, post-route step, finish and sign-off | on T31's routed database: 186 changed cells, 1,327 nets routed 8,199 to 0 in a new session after one stop on DRT-1231 (55 min); post-route step with 7 changed cells, 45 nets routed in a new session after the same stop (38 min); `SIGNOFF PASS tubeworm_mma: 28 passed`, setup +15.8 ps, hold +4.0 ps, 194.1 mW | T32 |
 | partition repair stage on the new scripts | views, netlist and GDS byte for byte those of P19 (the SPEF differs in its date line only); `SIGNOFF PASS mma_partition: 26 passed` | P20 |
 | pass-through check from an empty build folder | not run; the pass-through step passed in a build folder that already held the platform copy | T32 |
+| release bars | `signoff run --release` from the project root on the results of P20 and T32, with `lock` and `record` (against `runs/signoff.csv`): `SIGNOFF PASS mma_partition: 28 passed` and `SIGNOFF PASS tubeworm_mma: 30 passed` | P20, T32 |
 | hand-off of both levels | `make handoff` on the results of P20 and T32; every view read back, output ports within 0.8 ps (partition, 36 ports) and 2.9 ps (top, 454 ports) of the sign-off runs at TT | P20, T32 |
 
 ## Release 1.1
