@@ -115,8 +115,8 @@ The latency is counted in gclk cycles from the B-address register in the sequenc
 operand input register of a partition. ``make check-latency`` runs a probe testbench on the
 RTL, with the SRAMs' behavioural models, that sends ``LOADA`` and ``MMA`` traffic through every
 bank with LSU requests at the broadcast's banks, and records the latency of each fragment.
-Run on the RTL of commit ``b800cc8`` (the RTL freeze, unchanged since), it gave 4 cycles for
-every fragment, against the limit of 4:
+Run on the RTL of release 1.0.1 (commit ``4d63b0a``), it gave 4 cycles for every fragment,
+against the limit of 4:
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,8 @@ the block on its own clock.
 
 This document gives what is seen at the ports and registers of ``tubeworm_mma``. The
 parameter ``LANES`` is 4 in this design. Where a rule depends on it, the general form is given.
-The RTL that implements it is frozen at commit ``b800cc8``, with an outline of 323.632 x 208.08
-um (1.555:1).
+The RTL that implements it is that of release 1.0.1 (commit ``4d63b0a``), with an outline of
+323.632 x 208.08 um (1.555:1).
 
 Clocks and resets
 -----------------
