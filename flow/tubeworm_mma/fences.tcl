@@ -22,12 +22,23 @@ proc fence {name box instances} {
   puts "fence $name: [llength $instances] cells in $microns"
 }
 
+# Detailed placement legalizes a fence's cells in member order, and the text of a handle holds
+# a heap address that changes from one session to the next. Members go in name order, so that
+# the layout repeats.
+proc by_name {instances} {
+  set named [dict create]
+  foreach inst $instances {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc instances_of {pins} {
   set found {}
   foreach cell [get_cells -of_objects $pins] {
     lappend found [sta::sta_to_db_inst $cell]
   }
-  return [lsort -unique $found]
+  return [by_name $found]
 }
 
 # the clock gates that drive the clock pins of a set of registers
@@ -42,7 +53,7 @@ proc clock_gates_of {registers} {
       }
     }
   }
-  return [lsort -unique $gates]
+  return [by_name $gates]
 }
 
 set block [ord::get_db_block]
@@ -64,8 +75,8 @@ set band_top [[$block getCoreArea] yMax]
 # the port buffers and repeaters, which join no fence.
 set stage1 [instances_of [get_fanout -from [get_ports {tfb_in_valid tfb_in_data[*]}] -flat]]
 set stage2 [instances_of [get_fanin -to [get_ports {tfb_out_valid tfb_out_data[*]}] -flat]]
-set stage1 [lsort -unique [concat $stage1 [clock_gates_of $stage1]]]
-set stage2 [lsort -unique [concat $stage2 [clock_gates_of $stage2]]]
+set stage1 [by_name [concat $stage1 [clock_gates_of $stage1]]]
+set stage2 [by_name [concat $stage2 [clock_gates_of $stage2]]]
 
 set gap [expr {int(6.0 * $dbu)}]
 set fence_width [expr {int(36.0 * $dbu)}]
