@@ -12,6 +12,7 @@ import argparse
 import hashlib
 import json
 import os
+import shutil
 import subprocess
 import sys
 import time
@@ -68,12 +69,15 @@ def run(command):
     return subprocess.call(command)
 
 
-def run_routing_step(command, blocked, attempts=6):
+def run_routing_step(command, blocked, attempts=6, earlier=None):
     """A step that routes nets on a routed database. When the router stops on pins without
     access point, the step has added them to the file blocked, and it runs again in a new
-    session, which routes their nets too."""
+    session, which routes their nets too. The pins of an earlier step's file are routed from
+    the first session on."""
     blocked.unlink(missing_ok=True)
-    known = 0
+    if earlier is not None and earlier.exists():
+        shutil.copyfile(earlier, blocked)
+    known = len(set(blocked.read_text().split())) if blocked.exists() else 0
     for _ in range(attempts):
         status = run(command)
         pins = len(set(blocked.read_text().split())) if blocked.exists() else 0
@@ -170,8 +174,10 @@ def main():
         if record.get("post_route") != post_digest or not output.exists():
             output.unlink(missing_ok=True)
             script = ROOT / "flow" / args.level / "post_route" / "repair.tcl"
+            # in run T32 the post-route step stopped on the repair stage's pin
             status = run_routing_step(command + [f"RUN_SCRIPT={script}", "RUN_LOG_NAME_STEM=5_5_post_route", "run"],
-                                      results / "5_5_post_route_blocked_pins.txt")
+                                      results / "5_5_post_route_blocked_pins.txt",
+                                      earlier=results / "5_4_eco_blocked_pins.txt")
             if status != 0 or not output.exists():
                 print(f"stage: {script.relative_to(ROOT)} did not write {output.name}", flush=True)
                 return status or 1
