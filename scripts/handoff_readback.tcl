@@ -32,14 +32,19 @@ if {$clocks == 0 || $paths == 0} {
 }
 puts "handoff: $level, $mode: $clocks clocks, [llength [get_cells *]] instances"
 
+# In OpenSTA a clock gate whose SE is held at 1 passes no rising edge, so under the shift
+# constraints no register behind a gate launches and no output port is timed. The case is
+# moved from the port to the scan flops' SE pins, which selects the same data paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
+  puts "handoff: $level, $mode: scan_en held at 1 on the SE pins of [llength $scan_flops] scan flops"
+}
+
 # Output port paths against the sign-off run at the same corner: the budgets count from the
 # register nearest the mean clock arrival, so a file that counts them from the clock port
-# shows the insertion delay in every slack. Functional mode only, because with scan_en held
-# at 1 this session cuts the scan flops' clock-to-output arcs and times no output port.
-if {$mode ne "func"} {
-  puts "handoff: $level, $mode: port slack not compared with sign-off"
-  exit 0
-}
+# shows the insertion delay in every slack.
 set signoff_folder $env(HANDOFF_SIGNOFF)/timing/$mode/$env(HANDOFF_CORNER)
 set facts [glob -nocomplain $signoff_folder/*.tsv]
 if {![llength $facts]} {

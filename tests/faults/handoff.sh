@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # deliberate test bug: the hand-off read-back must fail a Liberty view cut short, constraints
-# that define no clock, constraints whose port delays count from the clock port, a GDS without
-# the expected top cell and one with a wrong macro count. Needs the partition's views in
-# build/handoff (LEVELS=mma_partition scripts/handoff.sh) and its sign-off run.
+# that define no clock, constraints of either mode whose port delays count from the clock
+# port, a GDS without the expected top cell and one with a wrong macro count. Needs the
+# partition's views in build/handoff (LEVELS=mma_partition scripts/handoff.sh) and its
+# sign-off run.
 # Run from the project root: tests/faults/handoff.sh
 set -euo pipefail
 
@@ -36,14 +37,17 @@ head -c 2000 $views/mma_partition_fast.lib > $work/short_lib/mma_partition_fast.
 cp -r $views $work/no_clock
 grep -v "create_clock" $views/mma_partition.shift.sdc > $work/no_clock/mma_partition.shift.sdc
 failed=0
-# the delays as written before the tree was marked as built, without their reference pins
-cp -r $views $work/port_clock
-sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $views/mma_partition.func.sdc > $work/port_clock/mma_partition.func.sdc
-if cmp -s $views/mma_partition.func.sdc $work/port_clock/mma_partition.func.sdc; then
-  echo "the hand-off constraints hold no reference pin to take out"
-  exit 1
-fi
-for case in short_lib no_clock port_clock; do
+# the delays as written before the tree was marked as built, without their reference pins,
+# in either mode
+for mode in func shift; do
+  cp -r $views $work/port_clock_$mode
+  sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $views/mma_partition.$mode.sdc > $work/port_clock_$mode/mma_partition.$mode.sdc
+  if cmp -s $views/mma_partition.$mode.sdc $work/port_clock_$mode/mma_partition.$mode.sdc; then
+    echo "the $mode hand-off constraints hold no reference pin to take out"
+    exit 1
+  fi
+done
+for case in short_lib no_clock port_clock_func port_clock_shift; do
   if readback $work/$case; then
     echo "read-back passed the bad case $case"
     failed=1
