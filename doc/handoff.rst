@@ -29,10 +29,18 @@ files in OpenSTA (each mode's constraints must give clocks and timed paths) and 
 KLayout. The top cell and, in the top, the partition must hold shapes, and the top must place
 the partition four times and the ``fakeram_256x64`` sixteen times, and the partition its four
 ``fakeregfile_64x64``. The memory cells stay empty, because the kit gives them no layout. In
-functional mode the worst setup slack of every output port, timed with the hand-off netlist,
-SPEF and SDC at TT, must be within 10 ps of the level's sign-off run at its typical corner, so
-the level must be signed off first. A view that is missing, empty or unreadable fails the
-target. For release 1.0 the target was run in the clean clone that had built runs P17 and T28, on
+each mode the worst setup slack of every output port, timed with the hand-off netlist, SPEF
+and SDC at TT, must be within 10 ps of the level's sign-off run at its typical corner, so the
+level must be signed off first. A view that is missing, empty or unreadable fails the
+target.
+
+Note that OpenSTA disables the rising clock arc of an ASAP7 clock gate whose SE pin is held at
+1, because the gate's conditional arc for that state has a falling edge only. Under the shift
+constraints as written, with the case analysis on ``scan_en``, no register behind a clock gate
+launches and no output port is timed. To time shift mode in OpenSTA, hold the SE pins of the
+scan flops (``SDFH*``) at 1 in place of ``scan_en``, which selects the same data paths. The
+read-back does this, and so does the session that writes the shift constraints while it picks
+the reference registers, so that they are chosen among every register, as in sign-off. For release 1.0 the target was run in the clean clone that had built runs P17 and T28, on
 commit ``e58bc05``, and took 15 minutes with the levels already built. Its SDC files count the
 port delays from the clock ports, and its read-back did not yet compare slacks. Every view was
 read back:
@@ -61,7 +69,9 @@ bytes.
 
 Release 1.0.1's hand-off was built by ``make handoff`` in the build folder of the sign-off
 run of runs P20 and T32, on commit ``1a7d9e6``, and took 19 minutes with the levels already
-built. Every view was read back:
+built. Its shift constraints were then written again by ``scripts/handoff.sh`` on commit
+``dc13ea9``, in the same folder and on the same views, with the reference registers picked
+among every register (6 minutes). Every view was read back:
 
 .. list-table::
    :header-rows: 1
@@ -69,15 +79,22 @@ built. Every view was read back:
    * - Level
      - Netlist with each mode's constraints
      - GDS
-     - Output ports against sign-off at TT
+     - Output ports against sign-off at TT, functional
+     - Output ports against sign-off at TT, shift
    * - ``mma_partition``
      - 32,961 instances, 1 clock
      - 102.816 x 95.040 um, 144 cells
      - 36, widest difference 0.8 ps (``res_data[0]``)
+     - 36, widest difference 0.8 ps (``res_data[27]``)
    * - ``tubeworm_mma``
      - 23,618 instances, 3 clocks
      - 323.632 x 208.080 um, 201 cells
      - 454, widest difference 2.9 ps (``lsu_rsp_rdata[102]``)
+     - 454, widest difference 2.9 ps (``scan_out[16]``)
+
+The shift constraints written before ``dc13ea9`` counted the top's gclk scan ports from a
+register 12.2 ps from sign-off's (``scan_out[6]``), which the read-back fails, and the
+partition's from one 6.8 ps away.
 
 Release 1.1
 -----------
