@@ -135,5 +135,5 @@ functional fault. Each is listed with its state and the run or test that answers
    * - E6
      - A rebuild of commit ``8b59bf2`` on another machine at 14 threads repeated the partition's figures exactly, but the top's detailed route went 15,362, 2,912, 2,033, 207, 57, 47, 12, 7, 7 and 0 violations in 3 h 8 min against run T27's 15,367, 2,579, 1,771, 142, 41, 17, 4, 4 and 0 in 2 h 6 min, and its sign-off passed with setup +0.2 ps at SS against T28's +18.0 ps.
      - minor
-     - Cause found, not fixed in release 1.0, whose flow files are frozen. The pass-through fences take their members in the order of ``lsort`` on OpenROAD object handles, whose text holds heap addresses, and detailed placement legalizes a region in that order, so 18 pass-through cells land on other sites from one run to the next. The fix for the next new layout is to sort the members by name. The README's release 1.0 table gives the range of the runs. A rebuild can also fail: in run T29 the repair stage ended at 7,633 routing violations around the spine centre, after a full reroute, so a release 1.0 database has to be taken from a rebuild that passes sign-off. That failure's cause was found on run T31 and mended in release 1.0.1: after the router stopped on a pin without access point (DRT-1231), the stage called it again in the same OpenROAD session, which began with the stopped route's markers and never cleared them. The step now runs again in a new session (run T32).
-     - runs records ``r10-rebuild`` (two floorplan runs and placements of one top) and ``r12-release-1.0.1``
+     - Fixed in release 1.0.2. The pass-through fences took their members in the order of ``lsort`` on OpenROAD object handles, whose text holds heap addresses, and detailed placement legalizes a region in that order, so 18 pass-through cells landed on other sites from one run to the next. The members are now sorted by instance name, and two runs of the top's floorplan and placement wrote the same databases byte for byte (runs T33b and T33). The later stages have not been run twice. The README's release 1.0 table gives the range of the runs. A rebuild can also fail: in run T29 the repair stage ended at 7,633 routing violations around the spine centre, after a full reroute, so a release 1.0 database has to be taken from a rebuild that passes sign-off. That failure's cause was found on run T31 and mended in release 1.0.1: after the router stopped on a pin without access point (DRT-1231), the stage called it again in the same OpenROAD session, which began with the stopped route's markers and never cleared them. The step now runs again in a new session (run T32).
+     - runs records ``r10-rebuild`` (two floorplan runs and placements of one top), ``r12-release-1.0.1`` and ``r13-top-repeat``

@@ -7,7 +7,7 @@ parasitic estimate; hold is the worst fast-corner hold slack where the stage rep
 Runs that decided something have a record beside this table. Overflow is the global-route
 overflow of a short sample run after placement. Cells exclude taps and fill, and the top's
 count includes its 16 SRAMs and 4 partitions. Top area is the standard-cell area only.
-Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, P19, P20, T19, T19r, T20, T26, T27, T28 and T32 are those of their sign-off runs
+Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P16, P17, P19, P20, T19, T19r, T20, T26, T27, T28, T32 and T33 are those of their sign-off runs
 (extracted parasitics, SS for setup and FF for hold), and their DRC column is the kit deck's count.
 
 .. list-table::
@@ -684,3 +684,25 @@ Empty cells were not measured in that run. Figures of runs P4, P10, P11, P13, P1
      - 23,598
      - 3,859.4
      - r12-release-1.0.1
+   * - T33b
+     - tubeworm_mma
+     - floorplan and placement of commit ``be862db`` (fences in name order) on release 1.0.1's synthesized top and P20's views, at 14 threads; every database of both stages equal byte for byte to T33's
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r13-top-repeat
+   * - T33
+     - tubeworm_mma
+     - ``make signoff`` of commit ``2a53970`` at 14 threads from the floorplan on P20's views: clock tree with 294 leaf buffers and 1,091 hold buffers; global route with no overflow, 557,020 um; detailed route 14,055 to 0 in 7 passes (1 h 53 min); repair stage 192 changed cells, one stop on DRT-1231, 1,529 nets routed to 0; post-route step 111 nets in one session; sign-off run ends SIGNOFF FAIL, 27 passed, hold -5.8 ps at FF at one SRAM write enable
+     - +21.4
+     - 0
+     - -5.8
+     - 0
+     - 0
+     - 24,256
+     - 3,909.2
+     - r13-top-repeat

@@ -11,7 +11,13 @@ four times under the top `tubeworm_mma`.
 
 ![Routed top level: four partitions at the corners, sixteen SRAMs in face-to-face pairs in the middle column, the spine across the centre and the pass-through fences in the north band](doc/images/tubeworm_mma_routed.png)
 
-Release 1.0.1, the design on `main`, is signed off. One `make signoff` run of commit `1a7d9e6`
+The design on `main` is release 1.0.2, which is not signed off. Its top (run T33) ends
+`SIGNOFF FAIL` on one check, `slack`: hold at FF is -5.8 ps at one endpoint, the write enable
+of an SRAM of bank 6, and every other check passes (see Release 1.0.2 below and
+`signoff/pending`). Release 1.0.1 (commit `8e3eb13`) is the signed-off release, and the table
+and picture below are its figures.
+
+Release 1.0.1 is signed off. One `make signoff` run of commit `1a7d9e6`
 at 14 threads ends `SIGNOFF PASS` on `mma_partition` (run P20, 26 passed) and on
 `tubeworm_mma` (run T32, 28 passed), and every own check passes on the same results. The run
 resumed from the stage record of the build of runs P19 and T31. The top's routed database is
@@ -46,7 +52,7 @@ signed off with runs P17 and T28.
 The picture is drawn by `flow/tubeworm_mma/image.tcl` and `image.py` (KLayout) from the final
 database of run T32.
 
-`signoff/pending` is empty. The thinnest margin is the partition's hold at FF, 0.8 ps, and at
+Release 1.0.1 signed off with `signoff/pending` empty, which now lists release 1.0.2's hold miss. The thinnest margin is the partition's hold at FF, 0.8 ps, and at
 the top the hold into the drain registers from the partitions' `res_data`, 4.0 ps. Every
 timing, power and IR figure that involves the SRAMs or register files rests on their
 typical-only views, derated by 10%, and is an estimate.
@@ -66,7 +72,10 @@ violations around the spine centre, so a rebuild of release 1.0 can fail as well
 That failure was a fault of the repair stage, which release 1.0.1 mends (see below).
 The figures that repeat exactly are the partition's and every function figure (bench,
 coverage, mutants, broadcast latency, throughput). The top's timing, area and wire figures
-repeat only within the range above, and each release is judged by its own sign-off run.
+repeat only within the range above, and each release is judged by its own sign-off run. From
+release 1.0.2 on, the fences take their members in name order, and two runs of the top's
+floorplan and placement wrote the same databases byte for byte (runs T33b and T33); the later
+stages have not been run twice.
 
 ## Release 1.0
 
@@ -129,6 +138,30 @@ runs record `r12-release-1.0.1` gives the logs.
 | release bars | `signoff run --release` from the project root on the results of P20 and T32, with `lock` and `record` (against `runs/signoff.csv`): `SIGNOFF PASS mma_partition: 28 passed` and `SIGNOFF PASS tubeworm_mma: 30 passed` | P20, T32 |
 | hand-off of both levels | `make handoff` on the results of P20 and T32; every view read back, output ports within 0.8 ps (partition, 36 ports) and 2.9 ps (top, 454 ports) of the sign-off runs at TT | P20, T32 |
 
+## Release 1.0.2
+
+Release 1.0.2 is release 1.0.1 with three flow changes. The RTL, the constraints and the
+partition are release 1.0.1's. The top's pass-through fences take their members in instance
+name order instead of the order of object handles, which followed heap addresses, so the top's
+floorplan and placement now repeat (design review E6). The top's post-route step starts with
+the pins that stopped the repair stage's router, instead of stopping on them again. The
+hand-off session picks the reference registers of the shift constraints with every clock gate
+passing the clock, as sign-off does, and the hand-off read-back compares shift-mode port slack
+too. The runs record `r13-top-repeat` gives the logs.
+
+| Item | Result | Run or check |
+|---|---|---|
+| top floorplan and placement twice from one netlist | every database of both stages equal byte for byte (release 1.0: different from the macro placement on) | T33b, T33 |
+| top layout on P20's views | clock tree with 294 leaf buffers and 1,091 hold buffers; global route with no overflow, 557,020 um; detailed route 14,055 to 0 in 7 passes (1 h 53 min); repair stage 192 changed cells, one stop on DRT-1231, 1,529 nets routed 9,364 to 0 (42 min); post-route step 111 nets routed in one session, 807 to 0 (27 min) | T33 |
+| top sign-off | `SIGNOFF FAIL tubeworm_mma: 27 passed; failed: slack`. Hold -5.8 ps at FF at `g_bank[6].u_bank/u_high/u_macro/we_in`, the only endpoint below 0; setup +21.4 ps at SS, hold +5.4 ps at SS, port skew 53.4 ps against 62.5, 194.3 mW, 3,909.2 um2, 489,042 um, DRC and LVS clean | T33 |
+| partition sign-off | P20's layout signed off again in the same run: `SIGNOFF PASS` | P20 |
+| hand-off shift constraints | on the views of P20 and T32, output ports within 0.8 ps (partition, 36) and 2.9 ps (top, 454) of sign-off in shift mode, against 6.8 and 12.2 ps before; the shift case without reference pins fails | `scripts/handoff.sh` on commit `dc13ea9`, `tests/faults/handoff.sh` |
+
+The hold miss is at an SRAM pin, whose check sign-off derates by 10% at FF because the macro
+has a typical view only. The post-route step's own timing after its hold repair read +4.1 ps.
+The hand-off in `build/handoff` is release 1.0.1's (runs P20 and T32); release 1.0.2 has no
+hand-off yet.
+
 ## Release 1.1
 
 Release 1.1 changes two APB registers, as the APB register section of `doc/interface.rst`
@@ -159,7 +192,8 @@ ECO on its top. What has run:
 | Release | Commands | Result |
 |---|---|---|
 | 1.0 | `git checkout e58bc05`, `make signoff`, then `make handoff` | release 1.0's layout of both levels, its sign-off runs and own checks, and its hand-off in `build/handoff`. The partition repeats exactly, and the top is a new sample that must pass its own sign-off |
-| 1.0.1 | `make signoff`, then `make handoff` on `main` | the same for release 1.0.1. The partition's stages up to routing have release 1.0's inputs, and its repair stage, run again on the new scripts, gives the same views, netlist and GDS |
+| 1.0.1 | `git checkout 8e3eb13`, `make signoff`, then `make handoff` | the same for release 1.0.1. The partition's stages up to routing have release 1.0's inputs, and its repair stage, run again on the new scripts, gives the same views, netlist and GDS |
+| 1.0.2 | `make signoff`, then `make handoff` on `main` | the same for release 1.0.2. The partition is release 1.0.1's, and the top's floorplan and placement repeat byte for byte |
 | 1.1 | `git checkout 286f059`, `make signoff`, then `make handoff-eco` | release 1.0's layout, the ECO of 1.1 on its top, the sign-off runs and own checks, and the hand-off in `build/handoff/1.1` |
 
 ## Documents
