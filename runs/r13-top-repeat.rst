@@ -215,10 +215,27 @@ the top was laid out from its floorplan, which the fence change made new.
 The one failing endpoint is ``g_bank[6].u_bank/u_high/u_macro/we_in``, the write enable of an
 SRAM, in functional and shift mode alike. The macro has a typical view only, so sign-off
 derates its checks by 10% at FF, and the post-route step's own timing after its hold repair
-read +4.1 ps. Why the step's hold repair left this pin short has not been traced. The fix is
-for the next session and is listed in ``signoff/pending``. The run's record figures were not
+read +4.1 ps. Sign-off's path at FF shows the cause: the launching register,
+``u_lsu/head_valid``, is clocked at 296.6 ps, and the macro at 371.6 ps, through
+``macro_clock_buffer_12`` on the clock net that feeds the LSU response clock gate. The macro is
+clocked 75 ps after the register that drives its write enable, against the plan's early macro
+clock, and the 13.4 ps of logic between them does not cover that and the 55 ps hold time.
+
+.. code-block:: text
+
+    0.2966 ^ u_lsu/head_valid$_SDFF_PP0_/CLK (SDFHx2_ASAP7_75t_R)
+    0.4308 ^ g_bank[6].u_bank/u_high/u_macro/we_in (fakeram_256x64)
+    0.3678 ^ macro_clock_buffer_12/Y (BUFx8_ASAP7_75t_L)
+    0.3716 ^ g_bank[6].u_bank/u_high/u_macro/clk (fakeram_256x64)
+    0.0550    0.4366   library hold time
+             -0.0058   slack (VIOLATED)
+
+Why the macro clock step took that net for this macro, and why the hold repairs after it left
+the pin short, has not been traced. The miss is listed in ``signoff/pending``. The run's record figures were not
 copied into ``runs/signoff.csv``, which keeps release 1.0.1's.
 
-Not run: the own checks of this ``make signoff`` had not all ended when this record was
-written, the later stages were not run twice, and release 1.0.2 has no hand-off or
-``--release`` run.
+The run's own checks ended ``28 passed, 2 failed``: the top's sign-off run and flat timing,
+which reads the same path at -5.2 ps at FF in both modes (setup +4.9 ps at SS). The floorplan,
+scan shift, pass-through, reset, latency, GDS repeat and withdrawn-macro checks passed.
+
+Not run: the later stages twice, and release 1.0.2's hand-off and ``--release`` run.

@@ -13,8 +13,8 @@ four times under the top `tubeworm_mma`.
 
 The design on `main` is release 1.0.2, which is not signed off. Its top (run T33) ends
 `SIGNOFF FAIL` on one check, `slack`: hold at FF is -5.8 ps at one endpoint, the write enable
-of an SRAM of bank 6, and every other check passes (see Release 1.0.2 below and
-`signoff/pending`). Release 1.0.1 (commit `8e3eb13`) is the signed-off release, and the table
+of an SRAM of bank 6, and every other check passes. The own flat timing check reads the same
+path at -5.2 ps (see Release 1.0.2 below and `signoff/pending`). Release 1.0.1 (commit `8e3eb13`) is the signed-off release, and the table
 and picture below are its figures.
 
 Release 1.0.1 is signed off. One `make signoff` run of commit `1a7d9e6`
@@ -155,6 +155,7 @@ too. The runs record `r13-top-repeat` gives the logs.
 | top layout on P20's views | clock tree with 294 leaf buffers and 1,091 hold buffers; global route with no overflow, 557,020 um; detailed route 14,055 to 0 in 7 passes (1 h 53 min); repair stage 192 changed cells, one stop on DRT-1231, 1,529 nets routed 9,364 to 0 (42 min); post-route step 111 nets routed in one session, 807 to 0 (27 min) | T33 |
 | top sign-off | `SIGNOFF FAIL tubeworm_mma: 27 passed; failed: slack`. Hold -5.8 ps at FF at `g_bank[6].u_bank/u_high/u_macro/we_in`, the only endpoint below 0; setup +21.4 ps at SS, hold +5.4 ps at SS, port skew 53.4 ps against 62.5, 194.3 mW, 3,909.2 um2, 489,042 um, DRC and LVS clean | T33 |
 | partition sign-off | P20's layout signed off again in the same run: `SIGNOFF PASS` | P20 |
+| own checks of the same run | 28 passed, 2 failed: the top's sign-off run and flat timing, which reads the same path at -5.2 ps at FF (setup +4.9 ps at SS); every other check passes | T33 |
 | hand-off shift constraints | on the views of P20 and T32, output ports within 0.8 ps (partition, 36) and 2.9 ps (top, 454) of sign-off in shift mode, against 6.8 and 12.2 ps before; the shift case without reference pins fails | `scripts/handoff.sh` on commit `dc13ea9`, `tests/faults/handoff.sh` |
 
 The hold miss is at an SRAM pin, whose check sign-off derates by 10% at FF because the macro
